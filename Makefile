@@ -29,7 +29,7 @@ define write_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: ci cases model-test function reset-xcheck hold-share banned-cells scan-shift platform synth floorplan global-place place cts route finish views signoff own-checks ci-flow check-floorplan \
+.PHONY: ci cases model-test function reset-xcheck hold-share banned-cells scan-shift platform synth floorplan global-place place cts route repair finish views signoff own-checks ci-flow check-floorplan \
   check-floorplan-cases place-report early picture clean-flow FORCE
 
 # PLATFORM
@@ -111,17 +111,31 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 
 cts: $(RESULTS)/4_cts.odb
 
+ROUTE_INPUTS = $(STAMPS)/cts.hash flow/route_setup.tcl flow/antennas.tcl flow/tie_padding.tcl
+
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
-	$(call write_hash,$(STAMPS)/cts.hash)
+	$(call write_hash,$(ROUTE_INPUTS))
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.hash
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
 	$(ORFS) clean_route
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt do-5_2_route
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_2_route.odb
+
+# Repair on the routed design runs as the flow's filler step, whose hook reads the wires, repairs and routes again.
+REPAIR_INPUTS = $(STAMPS)/route.hash flow/routed_repair.tcl
+
+$(STAMPS)/repair.hash: $(RESULTS)/5_2_route.odb FORCE
+	$(call write_hash,$(REPAIR_INPUTS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/repair.hash
+	rm -f $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+repair: $(RESULTS)/5_route.odb
 
 $(STAMPS)/finish.hash: $(RESULTS)/5_route.odb FORCE
-	$(call write_hash,$(STAMPS)/route.hash)
+	$(call write_hash,$(STAMPS)/repair.hash)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.hash
 	$(ORFS) clean_finish

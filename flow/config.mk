@@ -73,10 +73,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)cts.tcl
 export TIMING_SDC = $(FUNC_SDC)
 export SETUP_SLACK_MARGIN = 0.3
-export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
 export PRE_CTS_TCL = $(FLOW_DIR)tie_padding.tcl
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)tie_padding.tcl
+
+# REPAIR ON THE ROUTED DESIGN
+# The filler step's hook repairs slew, capacitance and hold against the extracted wires and routes the changes.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)routed_repair.tcl

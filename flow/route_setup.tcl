@@ -9,6 +9,15 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.15
 set_global_routing_layer_adjustment met5 0.15
 
+# CLOCK NET RULES
+# Global routing stopped with a heap underflow (GRT-0183) on a clock net that carried the tree's non-default rule,
+# during repair after the first route. The rules are taken off, and the clock nets route at default width and spacing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # SCAN CONTROLS
 # Both scan controls are released from their case analysis for the rest of the flow, so that repair sees the nets
 # that they reach and the shift paths get hold repair. Sign-off holds them by case analysis in each mode.
