@@ -73,8 +73,9 @@ First review of the plan
      - A banned cell is replaced by the smallest function-equivalent set of allowed cells, which the change count
        exempts.
      - ``scripts/banned_cells.tcl`` (``make banned-cells``): on the ``cts-2`` database 105 banned instances (97
-       o221ai, 5 o2111ai, 3 a2111oi), all mapped through the table. Miss: the ECO change-count script against the frozen
-       database is not written yet.
+       o221ai, 5 o2111ai, 3 a2111oi), all mapped through the table. ``scripts/eco_changes.tcl`` (``make eco-changes``)
+       counts the ECO's changes against the frozen database with the same table, and fails on a copy with 5% of the
+       cells removed.
 
 Second review of the plan
 -------------------------

@@ -119,9 +119,9 @@ their estimates.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that declares it in this section and in the README. The first full pass (``route-1``
-in ``runs/``) placed and routed the design built from it and ran the whole sign-off on it. Every change after it needs a reason from a
-report, a review or a failing test. The freeze sets these figures.
+The RTL is frozen as of commit 7a141a7, the last change to ``rtl/``. The first full pass placed and routed the
+design built from it and ran the whole sign-off on it (``route-1`` in ``runs/``). Every later RTL change needs a reason
+from a report, a review or a failing test. The freeze sets these figures.
 
 =================================  =====================================================================
 Figure                             Value
