@@ -100,7 +100,8 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.hash
 place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
-CTS_INPUTS = $(STAMPS)/place.hash flow/cts.tcl
+CTS_INPUTS = $(STAMPS)/place.hash flow/cts.tcl flow/clock_leaves.tcl flow/clock_balance.tcl flow/scan_enable.tcl \
+  flow/tie_padding.tcl
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call write_hash,$(CTS_INPUTS))

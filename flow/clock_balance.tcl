@@ -33,8 +33,8 @@ proc sink_groups {balance_clock balance_corner macro_clock_pins} {
 
 # The target is the latest group of the first round, and stays fixed, because a buffer can overshoot its group past
 # it. A group gets as many buffers as the last round's delay a buffer fits into its distance below the target, while
-# that distance is more than 60% of it. The buffer that drives the group is sized for its load, so that the clock
-# slew stays as the tree builder left it, and the SRAM clock pins count as eight loads each.
+# that distance is more than 60% of it. The buffer that drives the group is sized for its load, with room for the
+# spread of a leaf, and the SRAM clock pins count as eight loads each.
 set inserted 0
 set stage_delay 0.25e-9
 for {set round 1} {$round <= 8} {incr round} {
@@ -81,7 +81,7 @@ for {set round 1} {$round <= 8} {incr round} {
       incr load [expr {[[[$iterm getInst] getMaster] isBlock] ? 8 : 1}]
     }
     set location [list [expr {$x / [llength $pins] / $units}] [expr {$y / [llength $pins] / $units}]]
-    set cell [expr {$load > 16 ? "sky130_fd_sc_hd__clkbuf_16" : $load > 6 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+    set cell [expr {$load > 10 ? "sky130_fd_sc_hd__clkbuf_16" : $load > 3 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
     set buffers [expr {max(1, min(4, round(($target - $mean) / $stage_delay)))}]
     for {set index 0} {$index < $buffers} {incr index} {
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \

@@ -11,6 +11,8 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk -buffer_name cloc
 set flow_dir [file dirname [info script]]
 source $flow_dir/scan_enable.tcl
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $flow_dir/clock_leaves.tcl
 source $flow_dir/clock_balance.tcl
 
 # CONSTRAINTS WITH THE TREE
