@@ -16,7 +16,10 @@ cts-1                  clock tree       +0.547      0         +0.035     not run
 place-3                detailed place   +1.408      0.000     not run    not run    not run    455,359 um2
 cts-2                  clock tree       +0.869      0         -0.003     not run    not run    not recorded
 cts-3                  clock tree       +0.751      0         +0.002     not run    not run    495,444 um2
+route-1                GDS              see record  0         -0.025 ff  0          0          not recorded
+cts-4                  global route     -1.003      see rec.  not run    stopped    not run    not recorded
+cts-5                  clock tree       +0.433      0         +0.016     not run    not run    529,502 um2
 =====================  ===============  ==========  ========  =========  =========  =========  ===========
 
-Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
+Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
 to fail. The picture ``placed.png`` is of place-3.
