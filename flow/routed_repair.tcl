@@ -97,6 +97,100 @@ dict for {name worst} $leaf_slew {
 }
 puts "clock leaf drivers resized: $resized_clock_drivers"
 
+# PORT REGISTERS
+# A port register must arrive within 0.5 ns of the mean clock arrival. The balance strings up to a dozen small clock
+# buffers in front of an early leaf group, and each one came out about 20% slower on the routed wires than estimated,
+# which left some port registers 0.6 ns late. Buffers of such a chain are taken out again, as many as the lateness
+# spans, and the rest of the group moves with the register.
+source /opt/signoff/sdc.tcl
+set port_skew_limit 0.35e-9
+set balance_stage_delay 0.23e-9
+set port_inputs [get_ports -quiet {bin_in_* mod_in* scan_in*}]
+set port_outputs [get_ports -quiet {bin_out_* mod_out* scan_out*}]
+set port_cells {}
+foreach cell [concat [get_fanout -from $port_inputs -flat -endpoints_only -only_cells] \
+    [get_fanin -to $port_outputs -flat -startpoints_only -only_cells]] {
+  dict set port_cells [get_full_name $cell] 1
+}
+set clock_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set all_times [lmap corners [dict values $clock_latencies] {dict get $corners slow}]
+set mean_arrival [expr {[tcl::mathop::+ {*}$all_times] / [llength $all_times]}]
+set removed_balance 0
+set late_registers 0
+set handled_nets {}
+dict for {pin corners} $clock_latencies {
+  set arrival [dict get $corners slow]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![dict exists $port_cells [[$iterm getInst] getName]] || $arrival - $mean_arrival <= $port_skew_limit} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getName] in $handled_nets} {
+    continue
+  }
+  incr late_registers
+  set count [expr {int(round(($arrival - $mean_arrival) / $balance_stage_delay))}]
+  while {$count > 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match *clock_balance_* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+
+    # Only a buffer that is the sole load of its input net goes, so that no other sink moves with the group.
+    if {[llength [$input_net getITerms]] != 2 || [llength [$input_net getBTerms]]} {
+      break
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    set net $input_net
+    incr removed_balance
+    incr count -1
+  }
+  lappend handled_nets [$net getName]
+}
+puts [format "port registers: mean arrival %.3f ns, %d more than %.2f ns late, %d balance buffers removed" \
+  [expr {$mean_arrival * 1e9}] $late_registers [expr {$port_skew_limit * 1e9}] $removed_balance]
+
+# ANTENNA DIODES ON SLOW NETS
+# Antenna repair in the route stage piled up to 38 diodes on some long nets into the SRAMs, and repair then left those
+# nets at up to 2.1 ns of slew. The diodes come off every net over the slew limit, so that repair can buffer it, and
+# antenna repair after the new route puts back only what the shorter wires need.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[string match *VIOLATED* $line]} {
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+set removed_diodes 0
+dict for {name net} $slow_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      odb::dbInst_destroy $inst
+      incr removed_diodes
+    }
+  }
+}
+puts "slow nets: [dict size $slow_nets], antenna diodes removed: $removed_diodes"
+
 # ESTIMATED PARASITICS
 # The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
 # route stage. The clock leaves above were judged on the extracted wires.
@@ -104,11 +198,16 @@ estimate_parasitics -global_routing
 
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
-# is repaired after hold as well. The delay cells stay unused, as in the tree stage, because the kit update bans them.
+# is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
+# limit, so repair aims 20% below it. The delay cells stay unused, as in the tree stage, because the kit update bans
+# them.
+# The filler step doesn't apply the platform's list of unused cells, and without it repair took a probe cell, whose
+# supply pin is on met5, for a buffer.
+set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.1
 
 # LEGALIZATION

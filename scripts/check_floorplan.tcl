@@ -107,9 +107,23 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-verdict "utilization" [expr {abs($utilization - 46.0) <= 2.0}] \
-  [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), plan 46 +- 2" \
-    $utilization $cell_area $macro_area [expr {$core_width * $core_height}]]
+set utilization_detail [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+  $utilization $cell_area $macro_area [expr {$core_width * $core_height}]]
+
+# The plan's 46% is the starting figure. The clock tree, repair and hold buffers add cells after placement, so a
+# routed database reports its figure without a verdict, and the rule is judged on the placed one (make ci-flow).
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  puts "SKIP utilization: routed database at $utilization_detail; the starting 46% is judged after global placement"
+} else {
+  verdict "utilization" [expr {abs($utilization - 46.0) <= 2.0}] "$utilization_detail, plan 46 +- 2"
+}
 verdict "utilization setting" [expr {[dict get $settings CORE_UTILIZATION] == 46}] \
   "CORE_UTILIZATION [dict get $settings CORE_UTILIZATION]"
 
