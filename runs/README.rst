@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow on the full-size design. WNS and TNS are setup figures at the slow corner
 (ss_100C_1v60) with 5% OCV and 0.35 ns uncertainty, from the func SDC with placement parasitics, with ideal clocks
-before the clock tree and propagated ones after it. Hold is the worst of the slow and fast corners. Overflow and DRC
-wait for routing. Area is standard-cell area without taps and fill. A record of each run that decided something is beside this table.
+before the clock tree and propagated ones after it. Rows of routed runs give sign-off's figures on the extracted
+layout. Hold is the worst of the slow and fast corners. Overflow and DRC wait for routing. Area is standard-cell area
+without taps and fill. A record of each run that decided something is beside this table.
 
 =====================  ===============  ==========  ========  =========  =========  =========  ===========
 Run                    Stage reached    WNS (ns)    TNS (ns)  Hold       Overflow   DRC        Cell area
@@ -19,7 +20,8 @@ cts-3                  clock tree       +0.751      0         +0.002     not run
 route-1                GDS              see record  0         -0.025 ff  0          0          not recorded
 cts-4                  global route     -1.003      see rec.  not run    stopped    not run    not recorded
 cts-5                  clock tree       +0.433      0         +0.016     not run    not run    529,502 um2
+route-2                GDS, sign-off    +0.296      0         +0.014 ff  0          0          563,961 um2
 =====================  ===============  ==========  ========  =========  =========  =========  ===========
 
-Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
+Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``, ``route-2.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
 to fail. The picture ``placed.png`` is of place-3.
