@@ -9,12 +9,15 @@ It is one flat sky130hd block at 80 MHz in the ss corner (1.60 V, 100 C) with ni
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. It has been placed, routed with no overflow, no router violation and no antenna
-violation, and streamed to GDS (`runs/route-1.rst`). The whole `signoff` run on it gave SIGNOFF FAIL with 26 checks
-passed (drc, lvs, routing, antenna, ir, power, equiv, rtl, gatesim, coverage, mutants, crossings among them) and
-slack, clocks, electrical and record failed; each miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The RTL is frozen as of commit 7a141a7 (`doc/plan.rst`, RTL freeze). The latest
+whole `signoff run` is on `route-2` (`runs/route-2.rst`): the routed design has a GDS, DRC and LVS are clean, and 26
+checks pass, among them routing, antenna, ir, power, equiv, rtl, gatesim, coverage, mutants and crossings. Slew and
+capacitance limits (electrical) and the port-register window (clocks) are still missed, and no `runs/signoff.csv` is
+recorded yet. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
+
+Figures from a routed run are sign-off's, on the extracted layout, for the run named.
 
 | Target | Result | Run |
 |---|---|---|
@@ -22,20 +25,25 @@ slack, clocks, electrical and record failed; each miss stands in `signoff/pendin
 | bins in to out in exactly 7 cycles | 7 for every beat of every run | signoff bench |
 | pass-through in exactly 2 cycles | 2 in every cycle of every run | signoff bench |
 | update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | signoff bench, deadline run |
-| setup at ss with 5% OCV, 0.35 ns uncertainty | +1.408 ns after placement (ideal clocks), +0.869 ns after the clock tree; TNS 0 | `runs/place-3.rst`, `runs/cts-2.rst` |
-| hold at ss and ff, 50 ps | +0.241 ns at ss; missed by 3 ps at ff on one endpoint after the clock tree (placement parasitics) | `runs/cts-2.rst` |
-| port registers within 300 ps of the mean | missed: 80 of 560 `clk` port registers, worst 1.64 ns at ss | `runs/cts-2.rst` |
-| static IR drop within 3% per rail | not measured | |
-| hold buffers under 8% of cell area | 2.49% after the clock tree (1,772 hold buffers and 275 delay cells) | `make hold-share` on `runs/cts-2.rst`'s database |
-| ECO: no banned cell, changes under 4% | ECO not started; the frozen candidate has 105 banned cells, all in the replacement table | `make banned-cells` on `runs/cts-2.rst`'s database |
-| about 38,000 cells | 57,981 after synthesis, 63,098 after placement | `runs/place-3.rst`, `doc/plan.rst` (Size) |
-| 46% starting utilization, 1.2 to 1 | 46.6% after global placement, 2,664.8 x 2,216.8 um core (1.202 to 1) | `runs/place-3.rst` |
-| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | signoff coverage |
-| mutants 85% (all), 70% (control) | 30 of 30, 19 of 20 | signoff mutants |
-| 16 scan chains, every flop scanned | 4,241 flops in 16 chains (15 of 272 or 273 on `clk`, 149 on `pkt_clk`), every chain shifts a random pattern in gate-level simulation | `make scan-shift` on `runs/cts-2.rst`'s database |
+| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.296 ns (func), +8.08 ns (shift) | `route-2` |
+| setup slack of at least 0.25 ns at ss for the ECO | +0.296 ns | `route-2` |
+| hold 50 ps at ss and ff, both modes | +0.337 ns at ss, +0.014 ns at ff | `route-2` |
+| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 13 of 583 `clk` port registers over 500 ps, worst 0.615 ns at ss | `route-2` |
+| clock-pin slew at typical within 150 ps | 114 ps | `route-2` |
+| slew and capacitance limits | missed: 2,079 pins over 0.5 ns at ss (worst 2.13 ns), 3 SRAM output pins over capacitance | `route-2` |
+| static IR drop within 3% per rail | 0.82% (14.8 mV), fed at the met5 strap ends | `route-2` |
+| hold buffers under 8% of cell area | 2.05% | `make hold-share` on `route-2` |
+| ECO: no banned cell, changes under 4% | ECO not started; the frozen candidate has 405 banned cells (300 of them delay cells), all in the replacement table | `make banned-cells` on `route-2` |
+| about 38,000 cells | 57,972 after synthesis, 73,348 placed after routing | `route-2` |
+| 46% starting utilization, 1.2 to 1 | 46.6% after global placement, 2,664.78 x 2,216.80 um core (1.202 to 1), die 6,115,783 um2 | `route-2`, `doc/plan.rst` |
+| DRC and LVS clean | 0 DRC violations, LVS matched | `route-2` |
+| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | signoff coverage, `route-2` |
+| mutants 85% (all), 70% (control) | 100%, 95% | signoff mutants, `route-2` |
+| 16 scan chains, every flop scanned | 4,241 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist | `make scan-shift` on `route-2` |
 | no control output unknown after reset | none in 40 us of Icarus four-state simulation, 2,053 beats at unity | `make reset-xcheck` |
 
-The SRAMs have a typical Liberty only, so every figure that rests on their timing is an estimate (derated 10%).
+The SRAMs have a typical Liberty only, so every figure that rests on their timing or power is an estimate (derated
+10%). Power on the workload is 147.6 mW, 91.3 mW of it in the macros (`route-2`, an estimate).
 
 ## Layout of the repository
 
@@ -64,7 +72,7 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: model tests, case check, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make signoff` | the whole build from RTL to the hand-off views, then `signoff run signoff/grouper.toml` and our own checks on the routed design (hours) |
-| `make place`, `make cts`, `make route`, `make finish` | the flow up to each stage; a stage reruns only when the content of one of its inputs changes |
+| `make place`, `make cts`, `make route`, `make repair`, `make finish` | the flow up to each stage (`repair` works on the routed design against its extracted wires); a stage reruns only when the content of one of its inputs changes |
 | `make views` | the hand-off views in `build/views`: GDS, LEF, netlist, SPEF, both SDC files, and Liberty at the slow, typical and fast corners, each written in a session of its own |
 | `make own-checks` | our own checks on a database (`CHECK_DATABASE`, `HOLD_DATABASE`): floorplan rules, hold-buffer share, banned cells, scan shift and the reset simulation |
 | `make reset-xcheck` | the four-state reset simulation in Icarus, and its deliberately broken run, which must fail |
@@ -81,12 +89,18 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Open items
 
-- Routing, antenna repair, fill, GDS and the hand-off views (GDS, LEF, Liberty, netlist, SPEF) are not built yet, so
-  no whole `signoff` run has been made. There is no `make signoff` target yet.
-- The clock tree misses the 300 ps port-register window at the slow corner, and the SRAM clock pins sit up to 1.43 ns
-  from their registers (`runs/cts-2.rst`). `scan_en` is not buffered yet.
-- The ECO change-count script is not written yet. `scripts/scan_chains.tcl` traces the stitched chains structurally.
+- Slew: most misses lie within 10% of the limit, where the global-route estimate and the extracted wires part; the
+  worst are SRAM address and data nets that carry up to 38 antenna diodes from the route stage. The repair on the
+  routed design now removes those diodes and repairs with a 20% margin (after `route-2`).
+- Port skew: one lane-0 output group sits 0.615 ns after the mean behind a chain of balance buffers; the repair on the
+  routed design now takes buffers out of such chains (after `route-2`).
+- Three SRAM read-data pins drive more than their 27.56 fF limit.
+- The route stage's hold repair took 300 delay cells in `route-2`; it is now barred from them.
+- Metal density fill is not inserted; the core has filler cells only. DRC passed without it.
+- No `runs/signoff.csv` is recorded yet.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
-- The cell count is about 25,000 above the plan's 38,000 because of the delay mapping of the multipliers.
+- The cell count is about 20,000 above the plan's 38,000 because of the delay mapping of the multipliers.
+- The clock balance adds about 2,800 buffers, which cost clock power (33.3 mW of the estimate).
 - The slope loop can lock 11.6 degrees per bin off while it acquires a large drift (`doc/design_review.rst`, W2).
-- One mutant survives (the transmit FIFO committing every byte), which no test at the specified clock rates can see.
+- One control mutant survives (the transmit FIFO committing every byte), which no test at the specified clock rates can
+  see.
