@@ -18,6 +18,11 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# HOLD CELLS
+# The route stage's own hold repair took 300 delay cells in the first routed passes. The kit update bans them, and a
+# delay cell that becomes a buffer loses most of its delay, so hold is repaired with plain buffers here too.
+set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
+
 # SCAN CONTROLS
 # Both scan controls are released from their case analysis for the rest of the flow, so that repair sees the nets
 # that they reach and the shift paths get hold repair. Sign-off holds them by case analysis in each mode.
