@@ -159,38 +159,6 @@ dict for {pin corners} $clock_latencies {
 puts [format "port registers: mean arrival %.3f ns, %d more than %.2f ns late, %d balance buffers removed" \
   [expr {$mean_arrival * 1e9}] $late_registers [expr {$port_skew_limit * 1e9}] $removed_balance]
 
-# ANTENNA DIODES ON SLOW NETS
-# Antenna repair in the route stage piled up to 38 diodes on some long nets into the SRAMs, and repair then left those
-# nets at up to 2.1 ns of slew. The diodes come off every net over the slew limit, so that repair can buffer it, and
-# antenna repair after the new route puts back only what the shorter wires need.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slow_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {[string match *VIOLATED* $line]} {
-    set pin [sta::find_pin [lindex $line 0]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$net ne "NULL"} {
-      dict set slow_nets [$net getName] $net
-    }
-  }
-}
-set removed_diodes 0
-dict for {name net} $slow_nets {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      odb::dbInst_destroy $inst
-      incr removed_diodes
-    }
-  }
-}
-puts "slow nets: [dict size $slow_nets], antenna diodes removed: $removed_diodes"
-
 # ESTIMATED PARASITICS
 # The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
 # route stage. The clock leaves above were judged on the extracted wires.
@@ -199,15 +167,15 @@ estimate_parasitics -global_routing
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
 # is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
-# limit, so repair aims 20% below it. The delay cells stay unused, as in the tree stage, because the kit update bans
-# them.
-# The filler step doesn't apply the platform's list of unused cells, and without it repair took a probe cell, whose
-# supply pin is on met5, for a buffer.
+# limit, so repair aims 10% below it. A 20% margin changed 5,291 cells, and the detailed router then took 35
+# minutes. The delay cells stay unused, as in the tree stage, because the kit update bans them. The filler step
+# doesn't apply the platform's list of unused cells, and without it repair took a probe cell, whose supply pin is on
+# met5, for a buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.1
 
 # LEGALIZATION
@@ -277,6 +245,7 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose 1] $route_args]
 detailed_route {*}$route_args
+write_db $::env(RESULTS_DIR)/5_3_repair_routed.odb
 
 # ANTENNAS
 set antenna_rounds 0
