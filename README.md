@@ -10,10 +10,10 @@ It is one flat sky130hd block at 80 MHz in the ss corner (1.60 V, 100 C) with ni
 ![Routed layout](runs/routed.png)
 
 The design is **not signed off**. The RTL is frozen as of commit 7a141a7 (`doc/plan.rst`, RTL freeze). The latest
-whole `signoff run` is on `route-2` (`runs/route-2.rst`): the routed design has a GDS, DRC and LVS are clean, and 26
-checks pass, among them routing, antenna, ir, power, equiv, rtl, gatesim, coverage, mutants and crossings. Slew and
-capacitance limits (electrical) and the port-register window (clocks) are still missed, and no `runs/signoff.csv` is
-recorded yet. Each miss stands in `signoff/pending` with its figure.
+whole `signoff run` is on `route-3` (`runs/route-3.rst`), recorded in `runs/signoff.csv`: the routed design has a
+GDS, DRC and LVS are clean, and 27 checks pass, among them slack in both modes at all three corners, routing, antenna,
+ir, power, equiv, rtl, gatesim, coverage, mutants and crossings. Slew and capacitance limits (electrical) and the
+port-register window (clocks) are still missed. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -25,25 +25,25 @@ Figures from a routed run are sign-off's, on the extracted layout, for the run n
 | bins in to out in exactly 7 cycles | 7 for every beat of every run | signoff bench |
 | pass-through in exactly 2 cycles | 2 in every cycle of every run | signoff bench |
 | update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | signoff bench, deadline run |
-| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.296 ns (func), +8.08 ns (shift) | `route-2` |
-| setup slack of at least 0.25 ns at ss for the ECO | +0.296 ns | `route-2` |
-| hold 50 ps at ss and ff, both modes | +0.337 ns at ss, +0.014 ns at ff | `route-2` |
-| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 13 of 583 `clk` port registers over 500 ps, worst 0.615 ns at ss | `route-2` |
-| clock-pin slew at typical within 150 ps | 114 ps | `route-2` |
-| slew and capacitance limits | missed: 2,079 pins over 0.5 ns at ss (worst 2.13 ns), 3 SRAM output pins over capacitance | `route-2` |
-| static IR drop within 3% per rail | 0.82% (14.8 mV), fed at the met5 strap ends | `route-2` |
-| hold buffers under 8% of cell area | 2.05% | `make hold-share` on `route-2` |
-| ECO: no banned cell, changes under 4% | ECO not started; the frozen candidate has 405 banned cells (300 of them delay cells), all in the replacement table | `make banned-cells` on `route-2` |
-| about 38,000 cells | 57,972 after synthesis, 73,348 placed after routing | `route-2` |
-| 46% starting utilization, 1.2 to 1 | 46.6% after global placement, 2,664.78 x 2,216.80 um core (1.202 to 1), die 6,115,783 um2 | `route-2`, `doc/plan.rst` |
-| DRC and LVS clean | 0 DRC violations, LVS matched | `route-2` |
-| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | signoff coverage, `route-2` |
-| mutants 85% (all), 70% (control) | 100%, 95% | signoff mutants, `route-2` |
-| 16 scan chains, every flop scanned | 4,241 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist | `make scan-shift` on `route-2` |
+| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.276 ns (func), +8.08 ns (shift) | `route-3` |
+| setup slack of at least 0.25 ns at ss for the ECO | +0.276 ns | `route-3` |
+| hold 50 ps at ss and ff, both modes | +0.326 ns at ss, +0.029 ns at ff | `route-3` |
+| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 12 of 583 `clk` port registers over 500 ps, worst 0.630 ns at ss | `route-3` |
+| clock-pin slew at typical within 150 ps | 113 ps | `route-3` |
+| slew and capacitance limits | missed: 719 pins over 0.5 ns at ss (worst 2.12 ns), 1 SRAM output pin over capacitance (28.6 of 27.56 fF) | `route-3` |
+| static IR drop within 3% per rail | 0.82% (14.8 mV), fed at the met5 strap ends | `route-3` |
+| hold buffers under 8% of cell area | 2.00% | `make hold-share` on `route-3` |
+| ECO: no banned cell, changes under 4% | ECO not started; the frozen candidate has 405 banned cells (300 of them delay cells), all in the replacement table | `make banned-cells` on `route-3` |
+| about 38,000 cells | 57,972 after synthesis, 73,587 placed after routing | `route-3` |
+| 46% starting utilization, 1.2 to 1 | 46.6% after global placement, 2,664.78 x 2,216.80 um core (1.202 to 1), die 6,115,783 um2 | `route-3`, `doc/plan.rst` |
+| DRC and LVS clean | 0 DRC violations, LVS matched | `route-3` |
+| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | signoff coverage, `route-3` |
+| mutants 85% (all), 70% (control) | 100%, 95% | signoff mutants, `route-3` |
+| 16 scan chains, every flop scanned | 4,241 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist | `make scan-shift` on `route-3` |
 | no control output unknown after reset | none in 40 us of Icarus four-state simulation, 2,053 beats at unity | `make reset-xcheck` |
 
 The SRAMs have a typical Liberty only, so every figure that rests on their timing or power is an estimate (derated
-10%). Power on the workload is 147.6 mW, 91.3 mW of it in the macros (`route-2`, an estimate).
+10%). Power on the workload is 147.8 mW, 91.3 mW of it in the macros (`route-3`, an estimate).
 
 ## Layout of the repository
 
@@ -89,15 +89,19 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Open items
 
-- Slew: most misses lie within 10% of the limit, where the global-route estimate and the extracted wires part; the
-  worst are SRAM address and data nets that carry up to 38 antenna diodes from the route stage. The repair on the
-  routed design now removes those diodes and repairs with a 20% margin (after `route-2`).
-- Port skew: one lane-0 output group sits 0.615 ns after the mean behind a chain of balance buffers; the repair on the
-  routed design now takes buffers out of such chains (after `route-2`).
-- Three SRAM read-data pins drive more than their 27.56 fF limit.
-- The route stage's hold repair took 300 delay cells in `route-2`; it is now barred from them.
-- Metal density fill is not inserted; the core has filler cells only. DRC passed without it.
-- No `runs/signoff.csv` is recorded yet.
+- Slew: 719 pins over the limit at ss. The worst are SRAM address and data nets that carry up to 38 antenna diodes
+  from the route stage's repair, which the resizer does not buffer; taking the diodes off crashed the antenna repair
+  (`runs/route-3.rst`).
+- Port skew: a lane-0 output group sits 0.630 ns after the mean behind a chain of balance buffers. The routed repair's
+  port-register pass does not pick the same registers as sign-off and left it late.
+- One SRAM read-data pin drives 28.6 fF against its 27.56 fF limit.
+- The phase table's port-0 capture registers lie far from the data pins (17 repeaters on the worst setup path),
+  against the plan's placement rule for read ports.
+- `route-3` holds 300 delay cells from the route stage's hold repair. The route stage now bars them, but no routed run
+  has used that yet, and the database of `route-3` was built outside `build/flow` (its record says from which
+  commits).
+- Metal density fill is not inserted; the core has filler cells only. Sign-off's DRC notes that density was not
+  checked.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
 - The cell count is about 20,000 above the plan's 38,000 because of the delay mapping of the multipliers.
 - The clock balance adds about 2,800 buffers, which cost clock power (33.3 mW of the estimate).
