@@ -59,7 +59,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 synth: $(RESULTS)/1_synth.odb
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/geometry.tcl flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/supply_pins.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/tie_buffers.tcl flow/geometry.tcl flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/supply_pins.tcl \
   $(wildcard flow/scan_replace.tcl)
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
@@ -87,7 +87,7 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.hash
 global-place: $(RESULTS)/3_3_place_gp.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/global_place.hash flow/tie_padding.tcl flow/sram_pin_buffers.tcl
+PLACE_INPUTS = $(STAMPS)/global_place.hash flow/tie_padding.tcl flow/resize.tcl flow/sram_pin_buffers.tcl flow/long_wires.tcl
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_hash,$(PLACE_INPUTS))
@@ -102,7 +102,7 @@ place: $(RESULTS)/3_place.odb
 
 # CLOCK TREE, ROUTING AND FINISHING
 CTS_INPUTS = $(STAMPS)/place.hash flow/clock_tree.mk flow/cts_setup.tcl flow/cts.tcl flow/sram_clocks.tcl flow/clock_leaves.tcl \
-  flow/port_balance.tcl flow/scan_enable.tcl flow/tie_padding.tcl
+  flow/clock_wires.tcl flow/port_balance.tcl flow/scan_enable.tcl flow/tie_padding.tcl
 
 $(STAMPS)/cts.hash: $(RESULTS)/3_place.odb FORCE
 	$(call write_hash,$(CTS_INPUTS))
@@ -125,7 +125,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
 route: $(RESULTS)/5_2_route.odb
 
 # Repair on the routed design runs as the flow's filler step, whose hook reads the wires, repairs and routes again.
-REPAIR_INPUTS = $(STAMPS)/route.hash flow/routed_repair.tcl flow/port_balance.tcl
+REPAIR_INPUTS = $(STAMPS)/route.hash flow/routed_repair.tcl flow/port_balance.tcl flow/long_wires.tcl flow/slew_nets.tcl
 
 $(STAMPS)/repair.hash: $(RESULTS)/5_2_route.odb FORCE
 	$(call write_hash,$(REPAIR_INPUTS))

@@ -14,6 +14,7 @@ source $flow_dir/sram_clocks.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $flow_dir/clock_leaves.tcl
+source $flow_dir/clock_wires.tcl
 source $flow_dir/port_balance.tcl
 
 # CONSTRAINTS WITH THE TREE

@@ -155,6 +155,7 @@ proc report_figures {label} {
 set_propagated_clock [all_clocks]
 extract_corners $::env(ECO_START) $results/eco_start
 report_figures "after replacement, updated kit, extracted"
+source [file join $flow_dir slew_nets.tcl]
 report_checks -path_delay min -corner fast -group_path_count 3 -format end > $reports/hold_start.rpt
 report_checks -path_delay max -corner slow -group_path_count 3 -format end > $reports/setup_start.rpt
 
@@ -167,6 +168,8 @@ set_dont_use {sky130_fd_sc_hd__clkdlybuf4s*}
 estimate_parasitics -placement
 report_figures "placement estimate"
 repair_design -slew_margin 10 -cap_margin 10
+set ::long_wire_only_extra 1
+source [file join $flow_dir long_wires.tcl]
 report_figures "after slew repair, placement estimate"
 
 # EXTRACTED WIRES AGAIN

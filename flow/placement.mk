@@ -7,6 +7,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # SRAM and port registers are held beside their pins through global placement.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)interface_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)interface_release.tcl
-export POST_RESIZE_TCL = $(FLOW_DIR)sram_pin_buffers.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)connect_supplies.tcl

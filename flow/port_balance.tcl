@@ -2,10 +2,10 @@
 # The tree builder leaves the registers of clk spread over about 1.5 ns at the slow corner, which the timing repair
 # absorbs inside the block. Registers on port paths must stay near the mean arrival, because the port budgets count
 # from it. Each group of port registers, either all registers behind one clock gate or the port registers on one
-# leaf net, is moved towards the mean: an early group gets clock buffers in front of it, and a late group is hung one
+# leaf net, is moved towards the mean: an early group gets clock buffers in front of it, and a late group moves one
 # level up the tree. The SRAM clock pins are not touched here (flow/sram_clocks.tcl).
 source /opt/signoff/sdc.tcl
-global port_balance_inserted
+global port_balance_inserted port_balance_late port_balance_copied
 set block [ord::get_db_block]
 # The routed repair runs one round on the extracted wires, with a wider window (port_balance_* set by the caller).
 global port_balance_window port_balance_rounds port_balance_estimate
@@ -13,6 +13,8 @@ if {![info exists port_balance_window]} { set port_balance_window 0.12e-9 }
 if {![info exists port_balance_rounds]} { set port_balance_rounds 8 }
 if {![info exists port_balance_estimate]} { set port_balance_estimate 1 }
 if {![info exists port_balance_inserted]} { set port_balance_inserted 0 }
+if {![info exists port_balance_late]} { set port_balance_late 0 }
+if {![info exists port_balance_copied]} { set port_balance_copied 0 }
 set balance_window $port_balance_window
 
 set port_cells {}
@@ -106,8 +108,9 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     incr moved
   }
 
-  # Late: a balance buffer of an earlier round in front of the group is taken out again; otherwise the gate or the
-  # registers are hung on the net that feeds their clock buffer, and a buffer left without loads goes.
+  # Late: a balance buffer of an earlier round in front of the group is taken out again. Otherwise the group moves
+  # one level up the tree on a copy of the buffer above its own, placed at the group, because hanging it on the
+  # upper net itself loaded one leaf driver with 129 sinks and broke the clock slew limit.
   foreach targets $late {
     set net [[lindex $targets 0] getNet]
     set driver [$net getFirstOutput]
@@ -115,9 +118,27 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     set buffer [$driver getInst]
     set upper_net [[$buffer findITerm A] getNet]
     if {[llength [$upper_net getBTerms]]} continue
+    if {[string match *port_balance_* [$buffer getName]]} {
+      set new_net $upper_net
+    } else {
+      set upper_driver [$upper_net getFirstOutput]
+      if {$upper_driver eq "NULL" || ![regexp {clkbuf|_buf_} [[[$upper_driver getInst] getMaster] getName]]} continue
+      set source_net [[[$upper_driver getInst] findITerm A] getNet]
+      while {[$block findInst port_late_$port_balance_late] ne "NULL"} { incr port_balance_late }
+      set copy [odb::dbInst_create $block [[$upper_driver getInst] getMaster] port_late_$port_balance_late]
+      set new_net [odb::dbNet_create $block port_late_net_$port_balance_late]
+      $new_net setSigType CLOCK
+      [$copy findITerm A] connect $source_net
+      [$copy findITerm X] connect $new_net
+      lassign [group_location $targets] x y
+      $copy setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+      $copy setPlacementStatus PLACED
+      incr port_balance_late
+      incr port_balance_copied
+    }
     foreach iterm $targets {
       $iterm disconnect
-      $iterm connect $upper_net
+      $iterm connect $new_net
     }
     if {[llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $buffer
@@ -136,4 +157,4 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     [expr {[tcl::mathfunc::min {*}$fast_offsets] * 1e9}] [expr {[tcl::mathfunc::max {*}$fast_offsets] * 1e9}] $moved]
   if {!$moved} break
 }
-puts "port balance: $port_balance_inserted buffers inserted"
+puts "port balance: $port_balance_inserted buffers inserted, $port_balance_copied buffers copied for late groups"

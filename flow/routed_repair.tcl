@@ -20,6 +20,9 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 puts "slew violations: [sta::max_slew_violation_count]"
 
+# NETS NEAR THE SLEW LIMIT
+source [file join [file dirname [info script]] slew_nets.tcl]
+
 # DATABASE BEFORE REPAIR
 # Cells and net connections are recorded, so that only the nets that repair touches lose their wires.
 set block [ord::get_db_block]
@@ -110,6 +113,9 @@ source [file join [file dirname [info script]] port_balance.tcl]
 # The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
 # route stage. The clock leaves above were judged on the extracted wires.
 estimate_parasitics -global_routing
+
+# LONG WIRES AND NETS NEAR THE LIMIT
+source [file join [file dirname [info script]] long_wires.tcl]
 
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
