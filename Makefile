@@ -148,25 +148,75 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.hash
 finish: $(RESULTS)/6_final.odb
 
 # HAND-OFF VIEWS
+# The frozen set goes to build/views/frozen and the ECO set to build/views/eco, each with its own GDS, LEF, netlist,
+# both SDCs, and Liberty and SPEF at the slow, typical and fast corners. Each corner is extracted with its own rules
+# (max, nom and min), and its Liberty is written in a session of its own from that corner's SPEF.
 VIEWS := $(BUILD)/views
+VIEW_CORNERS = slow:ss_100C_1v60:max typical:tt_025C_1v80:nom fast:ff_n40C_1v95:min
+view_names = $(foreach corner,$(VIEW_CORNERS),$(word 1,$(subst :, ,$(corner))))
+view_libs = $(foreach corner,$(VIEW_CORNERS),$(1)$(word 2,$(subst :, ,$(corner))).lib)
+view_rules = $(foreach corner,$(VIEW_CORNERS),$(1).$(word 3,$(subst :, ,$(corner))).calibre)
+KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
+KIT_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_FILES = grouper.gds grouper.lef grouper.v $(notdir $(FUNC_SDC) $(SHIFT_SDC)) \
+  $(foreach name,$(view_names),grouper_$(name).lib grouper_$(name).spef)
 
-views: $(RESULTS)/6_final.odb
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/grouper.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/grouper.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/grouper.spef
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
-	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SPEF=$(RESULTS)/6_final.spef VIEW_DIR=$(VIEWS) \
-	    KIT_COPY=$(BUILD)/platform FUNC_SDC=$(FUNC_SDC) $(OPENROAD) -no_init -exit flow/views.tcl || exit 1; \
+# Arguments: view folder, final database, cell Liberty stem, extraction rules stem.
+define write_views
+	rm -rf $(1) $(1).log
+	mkdir -p $(1)
+	cp $(basename $(2)).gds $(1)/grouper.gds
+	cp $(basename $(2)).v $(1)/grouper.v
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(1)/
+	runs=; for corner in $(VIEW_CORNERS); do runs="$$runs $(1)/grouper_$${corner%%:*}.spef $(4).$${corner##*:}.calibre"; done; \
+	  EXTRACT_DATABASE=$(2) EXTRACT_RUNS="$$runs" $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/extract.tcl \
+	  >> $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+	for corner in $(VIEW_CORNERS); do \
+	  name=$${corner%%:*}; cell=$${corner#*:}; cell=$${cell%:*}; \
+	  VIEW_CORNER=$$name VIEW_LIBERTY=$(3)$$cell.lib VIEW_SPEF=$(1)/grouper_$$name.spef VIEW_DATABASE=$(2) VIEW_DIR=$(1) \
+	    KIT_COPY=$(BUILD)/platform FUNC_SDC=$(FUNC_SDC) $(OPENROAD) -no_init -exit -threads $(NUM_CORES) flow/views.tcl \
+	    >> $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }; \
 	done
+	$(call check_views,$(1))
+endef
+
+# Argument: view folder.
+define check_views
+	@for file in $(addprefix $(1)/,$(VIEW_FILES)); do \
+	  test -s $$file || { echo "views: $$file is missing or empty"; exit 1; }; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(1)"
+endef
+
+VIEW_INPUTS = flow/views.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/platform/stamp \
+  $(addprefix $(RESULTS)/6_final.,odb gds v) $(call view_libs,$(KIT_LIBERTY)) $(call view_rules,$(KIT_RULES))
+
+$(STAMPS)/views.hash: $(RESULTS)/6_final.odb $(BUILD)/platform/stamp FORCE
+	$(call write_hash,$(VIEW_INPUTS))
+
+$(VIEWS)/frozen.stamp: $(STAMPS)/views.hash
+	$(call write_views,$(VIEWS)/frozen,$(RESULTS)/6_final.odb,$(KIT_LIBERTY),$(KIT_RULES))
+	cp $< $@
+
+views: $(VIEWS)/frozen.stamp
 
 # SIGN-OFF
-# The whole build from synthesis to the views, then the sign-off command and our own scripts on the routed design.
-signoff: views
-	signoff run signoff/grouper.toml --record --out $(BUILD)/signoff/grouper; status=$$?; \
-	  $(MAKE) --no-print-directory own-checks HOLD_DATABASE=$(RESULTS)/6_final.odb CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
-	  exit $$status
+# The whole build of both sets, each with its sign-off run, own scripts and views. Every step runs even when an
+# earlier one fails, because the ECO starts from the frozen database whatever its verdict, and the target fails at
+# the end if any step failed. The ECO run records its figures too, because the record check needs a row of its own.
+# No sign-off run shares a line with $(MAKE), so make -n prints the runs and does not start them.
+SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
+
+signoff:
+	@mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory views || echo views >> $(SIGNOFF_FAILED)
+	signoff run signoff/grouper.toml --record --out $(BUILD)/signoff/grouper || echo grouper >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -k own-checks HOLD_DATABASE=$(RESULTS)/6_final.odb CHECK_DATABASE=$(RESULTS)/6_final.odb \
+	  || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory kit-update-check || echo kit-update-check >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-views || echo eco-views >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco-signoff ECO_RECORD=--record || echo eco-signoff >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 own-checks: check-floorplan hold-share banned-cells scan-shift reset-xcheck
 

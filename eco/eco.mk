@@ -16,7 +16,7 @@ define eco_hash
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(notdir $@)"; fi
 endef
 
-.PHONY: kit-update kit-update-check eco eco-synth eco-signoff
+.PHONY: kit-update kit-update-check eco eco-synth eco-views eco-signoff
 
 # UPDATED KIT
 STDCELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__
@@ -97,12 +97,33 @@ $(ECO_WORK)/synth_eco.v: $(ECO_STAMPS)/eco_synth.hash
 
 eco-synth: $(ECO_WORK)/synth_eco.v
 
+# ECO VIEWS
+# The ECO set is written to build/views/eco with the updated kit's cell Liberty and extraction rules.
+ECO_LIBERTY = $(KIT_UPDATE)/lib/sky130_fd_sc_hd__
+ECO_RULES = $(KIT_UPDATE)/rules/rules.openrcx.sky130A
+ECO_VIEW_INPUTS = flow/views.tcl flow/extract.tcl $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/platform/stamp \
+  $(addprefix $(ECO_RESULTS)/6_final.,odb gds v) $(call view_libs,$(ECO_LIBERTY)) $(call view_rules,$(ECO_RULES))
+
+$(ECO_STAMPS)/views.hash: $(ECO_RESULTS)/6_final.odb $(KIT_UPDATE)/stamp $(BUILD)/platform/stamp FORCE
+	$(call eco_hash,$(ECO_VIEW_INPUTS))
+
+$(VIEWS)/eco.stamp: $(ECO_STAMPS)/views.hash
+	$(call write_views,$(VIEWS)/eco,$(ECO_RESULTS)/6_final.odb,$(ECO_LIBERTY),$(ECO_RULES))
+	cp $< $@
+
+eco-views: $(VIEWS)/eco.stamp
+
 # ECO SIGN-OFF
 # The sign-off run, then the ECO's own targets: no banned cell, counted changes under 4% of the frozen instances,
 # and hold buffers under 8% of the cell area.
+ECO_FAILED = $(ECO_WORK)/signoff_failed.txt
+
 eco-signoff: $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/synth_eco.v
-	signoff run signoff/grouper_eco.toml -D frozen=$(ECO_FROZEN) --out $(BUILD)/signoff/eco; status=$$?; \
-	  $(MAKE) --no-print-directory banned-cells hold-share HOLD_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
-	  $(MAKE) --no-print-directory eco-changes FROZEN_DATABASE=$(ECO_FROZEN) \
-	    ECO_DATABASE=$(ECO_RESULTS)/6_final.odb || status=1; \
-	  exit $$status
+	@rm -f $(ECO_FAILED)
+	signoff run signoff/grouper_eco.toml -D frozen=$(ECO_FROZEN) $(ECO_RECORD) --out $(BUILD)/signoff/eco \
+	  || echo grouper-eco >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory -k banned-cells hold-share HOLD_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  || echo banned-cells,hold-share >> $(ECO_FAILED)
+	$(MAKE) --no-print-directory eco-changes FROZEN_DATABASE=$(ECO_FROZEN) ECO_DATABASE=$(ECO_RESULTS)/6_final.odb \
+	  || echo eco-changes >> $(ECO_FAILED)
+	@if [ -s $(ECO_FAILED) ]; then echo "eco-signoff: failed steps: $$(tr '\n' ' ' < $(ECO_FAILED))"; exit 1; fi

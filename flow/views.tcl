@@ -1,8 +1,7 @@
 # CORNER
 # One corner a session, because with several loaded the fast view takes the slow clock-to-output delays.
 set corner $::env(VIEW_CORNER)
-set cell_libs {slow ss_100C_1v60 typical tt_025C_1v80 fast ff_n40C_1v95}
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__[dict get $cell_libs $corner].lib
+read_liberty $::env(VIEW_LIBERTY)
 foreach lib [glob $::env(KIT_COPY)/lib/*_TT_1p8V_25C.lib] {
   read_liberty $lib
 }
