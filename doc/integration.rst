@@ -136,9 +136,11 @@ buffered wire, so the chip has 6.25 ns on each side of the block.
 Views
 -----
 
-``make views`` writes the hand-off set to ``build/views`` from the final routed database. The Liberty views come from
-``flow/views.tcl``, which runs one corner a session, because with several corners loaded the fast view takes the slow
-clock-to-output delays.
+``make views`` writes the frozen set to ``build/views/frozen`` from the final routed database, and ``make eco-views``
+writes the ECO set to ``build/views/eco`` from the ECO database, with the updated kit's Liberty and extraction rules.
+Both come out of ``make signoff``. Each corner is extracted with its own rules (max, nominal and min), and its Liberty
+view is written from that corner's SPEF in a session of its own, because with several corners loaded the fast view
+takes the slow clock-to-output delays.
 
 =========================================  ===============================================================
 View                                       Use
@@ -146,18 +148,23 @@ View                                       Use
 ``grouper.gds``                            chip assembly, DRC and LVS; contains the kit's SRAM layouts
 ``grouper.lef``                            chip floorplan and routing; pins and a full-outline obstruction
 ``grouper.v``                              gate-level netlist for chip LVS, simulation and flat timing
-``grouper.spef``                           parasitics of the routed block, read with the netlist
+``grouper_slow.spef``                      parasitics at the slow corner (max rules), read with the netlist
+``grouper_typical.spef``                   parasitics at the typical corner (nominal rules)
+``grouper_fast.spef``                      parasitics at the fast corner (min rules)
 ``func.sdc``, ``shift.sdc``                the block's two modes, for flat timing with netlist and SPEF
 ``grouper_slow.lib``                       ss_100C_1v60: setup of the paths into and out of the block
 ``grouper_typical.lib``                    tt_025C_1v80: power and the clock-pin slew target (150 ps)
 ``grouper_fast.lib``                       ff_n40C_1v95: hold
 =========================================  ===============================================================
 
-Hold is also checked at ss, where the block closed with +0.262 ns. The LEF is written in the typical session and
-carries no timing. Each Liberty view is modelled from ``func.sdc`` with an ideal edge at every input and no clock
-source latency, so it holds the block's own delays and the chip adds its own slews and latency. The views carry the
-functional mode only. ``scan_en`` and ``scan_mode`` have no arcs, and the shift mode must be timed flat, with the
-netlist, the SPEF and ``shift.sdc``. The LEF carries no antenna data for the pins.
+Hold is also checked at ss. The LEF is written in the typical session and carries no timing. Each Liberty view is
+modelled from ``func.sdc`` without its driving cell, with an ideal edge at every input and no clock source latency,
+so it holds the block's own delays and the chip adds its own slews, drivers and latency. With the driving cell left
+in, every clock-to-output arc of the fast view was 47 to 130 ps longer, which would hide hold misses at the chip.
+The views keep the block's 5% on-chip variation and the 10% SRAM derate of ``func.sdc``. Every corner uses the SRAMs'
+typical Liberty, so arcs through a macro are estimates. The views carry the functional mode only. ``scan_en`` and
+``scan_mode`` have no arcs, and the shift mode must be timed flat, with the netlist, the SPEF and ``shift.sdc``. The
+LEF carries no antenna data for the pins, and ``VDD`` and ``VSS`` appear in the Liberty views as plain input pins.
 
 Supplies and IR drop
 --------------------

@@ -10,7 +10,13 @@ foreach lib [glob $::env(KIT_COPY)/lib/*_TT_1p8V_25C.lib] {
 read_db $::env(VIEW_DATABASE)
 read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+
+# The constraints are read without their driving cell, because write_timing_model counts it into every arc, and the
+# chip's hold read from the view would come out better than flat timing by that delay.
+set sdc [open $::env(FUNC_SDC)]
+set constraints [regsub -all -line {^set_driving_cell .*$} [read $sdc] {}]
+close $sdc
+eval $constraints
 
 # The view carries the block's own delays only, so the ports get an ideal edge and the clock no source latency.
 set_input_transition 0 [all_inputs]
