@@ -78,9 +78,9 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case check, the four-state reset simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database |
-| `make signoff` | the whole build from RTL to the hand-off views, then `signoff run signoff/grouper.toml --record` and our own checks on the routed design (2 hours 9 minutes on 8 threads for `route-4`) |
+| `make signoff` | the whole build of both sets: the frozen flow from RTL to GDS and its views, `signoff run signoff/grouper.toml --record` and our own checks on the routed design, then the kit update and its check, the ECO database and its views, `signoff run signoff/grouper_eco.toml --record` and the ECO's own checks (banned cells, hold-buffer share, change count); every step runs even when an earlier one fails, and the target fails at the end if any did |
 | `make place`, `make cts`, `make route`, `make repair`, `make finish` | the flow up to each stage (`repair` works on the routed design against its extracted wires); a stage reruns only when the content of one of its inputs changes |
-| `make views` | the hand-off views in `build/views`: GDS, LEF, netlist, SPEF, both SDC files, and Liberty at the slow, typical and fast corners, each written in a session of its own |
+| `make views`, `make eco-views` | the hand-off views of the frozen set in `build/views/frozen` and of the ECO set in `build/views/eco`: GDS, LEF, netlist, both SDC files, and SPEF and Liberty at the slow, typical and fast corners, each corner extracted with its own rules and written in a session of its own |
 | `make own-checks` | our own checks on a database (`CHECK_DATABASE`, `HOLD_DATABASE`): floorplan rules, hold-buffer share, banned cells, scan shift and the reset simulation |
 | `make reset-xcheck` | the four-state reset simulation in Icarus, and its deliberately broken run, which must fail |
 | `make scan-shift` | shift through every scan chain of the gate-level netlist in Icarus, and a broken chain, which must fail |
