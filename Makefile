@@ -59,7 +59,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
 synth: $(RESULTS)/1_synth.odb
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/tie_buffers.tcl flow/geometry.tcl flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/supply_pins.tcl \
+FLOORPLAN_INPUTS = $(STAMPS)/synth.hash flow/geometry.tcl flow/floorplan.tcl flow/io.tcl flow/pdn.tcl flow/supply_pins.tcl \
   $(wildcard flow/scan_replace.tcl)
 
 $(STAMPS)/floorplan.hash: $(RESULTS)/1_synth.odb FORCE
@@ -87,7 +87,8 @@ $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.hash
 global-place: $(RESULTS)/3_3_place_gp.odb
 
 # PLACEMENT
-PLACE_INPUTS = $(STAMPS)/global_place.hash flow/tie_padding.tcl flow/resize.tcl flow/sram_pin_buffers.tcl flow/long_wires.tcl
+PLACE_INPUTS = $(STAMPS)/global_place.hash flow/tie_padding.tcl flow/resize.tcl flow/tie_buffers.tcl flow/sram_pin_buffers.tcl \
+  flow/long_wires.tcl
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_hash,$(PLACE_INPUTS))

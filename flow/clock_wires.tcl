@@ -1,11 +1,13 @@
 # CLOCK WIRES
 # The tree builder and the leaf split leave clock nets that run 1 to 2.5 mm from their driver, and their wire alone
 # gave up to 1.1 ns of slew at the slow corner. Every clock net is walked from the clock ports, and each group of
-# sinks more than 400 um from its driver gets a clock buffer 350 um along the way, until no wire is longer.
+# sinks more than 800 um from its driver gets a clock buffer 700 um along the way, until no wire is longer. At
+# 400 um the buffers spread the tree's arrivals enough to take 3,483 hold buffers, and global routing overflowed in
+# the lane band.
 set wire_block [ord::get_db_block]
 set wire_units [expr {double([$wire_block getDbUnitsPerMicron])}]
-set wire_max 400.0
-set wire_step 350.0
+set wire_max 800.0
+set wire_step 700.0
 set wire_tile 200.0
 
 proc clock_wire_driver_location {net units} {

@@ -41,7 +41,6 @@ export NUM_CORES ?= 8
 export OR_SEED = 7
 
 # FLOORPLAN
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)tie_buffers.tcl
 export CORE_UTILIZATION = 46
 export CORE_ASPECT_RATIO = 0.8333             # height over width
 export CORE_MARGIN = 20

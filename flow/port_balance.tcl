@@ -109,8 +109,9 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
   }
 
   # Late: a balance buffer of an earlier round in front of the group is taken out again. Otherwise the group moves
-  # one level up the tree on a copy of the buffer above its own, placed at the group, because hanging it on the
-  # upper net itself loaded one leaf driver with 129 sinks and broke the clock slew limit.
+  # one level up the tree on a copy of the buffer above its own, because hanging it on the upper net itself loaded
+  # one leaf driver with 129 sinks and broke the clock slew limit. The copy stands beside the buffer it copies, since
+  # copies placed at their groups loaded the net above with long wires (0.84 ns of slew at the slow corner).
   foreach targets $late {
     set net [[lindex $targets 0] getNet]
     set driver [$net getFirstOutput]
@@ -130,8 +131,7 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
       $new_net setSigType CLOCK
       [$copy findITerm A] connect $source_net
       [$copy findITerm X] connect $new_net
-      lassign [group_location $targets] x y
-      $copy setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+      $copy setLocation {*}[[$upper_driver getInst] getLocation]
       $copy setPlacementStatus PLACED
       incr port_balance_late
       incr port_balance_copied

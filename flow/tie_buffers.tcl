@@ -1,8 +1,8 @@
 # TIE BUFFERS
 # Synthesis drives a constant output of a module through a buffer from one tie cell, so the constant write data of
 # the tone history crossed 1 mm of the core from the tracker, and no repair works on a constant net. The loads go
-# back onto the tie net, and the flow's tie repair then gives each of them a tie cell of its own. Nets that reach a
-# block port keep their buffer.
+# back onto the tie net, and the tie repair that follows gives each of them a tie cell of its own beside it. Nets
+# that reach a block port keep their buffer.
 set block [ord::get_db_block]
 set removed 0
 set changed 1
