@@ -48,3 +48,8 @@ Fix
   the port balance did not settle, and hold repair took twice the buffers.
 - A copy for a late port group stands beside the buffer it copies. Copies placed at their groups loaded the net above
   them with long wires, 0.84 ns of slew at the slow corner on placement parasitics.
+
+The fixed flow was run from ``route-4``'s global placement through global routing, 8 threads: 62 tie-driven buffers
+removed and 146 tie cells placed, repeaters on 358 long nets (648 cells), 18 clock wire buffers, port groups from
+-0.122 to +0.151 ns at the slow corner on placement parasitics, 1,115 hold buffers, and global routing without
+overflow after 13 extra iterations (demand 507,035). Commit bdeec20; the next clean run is ``route-5``.
