@@ -109,6 +109,11 @@ set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
 
+# The estimate below needs a global route on every net, and the balance's copies add nets that have none yet
+# (EST-0005), so the router routes them first.
+global_route -end_incremental
+global_route -start_incremental
+
 # ESTIMATED PARASITICS
 # The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
 # route stage. The clock leaves above were judged on the extracted wires.
