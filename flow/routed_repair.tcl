@@ -51,13 +51,6 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-# GLOBAL ROUTES
-# The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
-# again, with the layer adjustments of the route stage.
-source [file join [file dirname [info script]] route_setup.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
-global_route -start_incremental
-
 # CLOCK LEAVES
 # The clock-pin limit is 150 ps at the typical corner, which is about 0.2 ns at the slow one. A leaf driver over it is
 # resized up to the largest clock buffer.
@@ -109,9 +102,13 @@ set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
 
-# The estimate below needs a global route on every net, and the balance's copies add nets that have none yet
-# (EST-0005), so the router routes them first.
-global_route -end_incremental
+# GLOBAL ROUTES
+# The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
+# again, with the layer adjustments of the route stage. They come after the balance, because a late group's copy
+# adds a net that the incremental router doesn't route before the estimate (EST-0005), and routing it there with
+# an extra end and start of the incremental mode left another net's tree incomplete (RSZ-0074).
+source [file join [file dirname [info script]] route_setup.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
 global_route -start_incremental
 
 # ESTIMATED PARASITICS
