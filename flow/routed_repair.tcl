@@ -117,7 +117,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 
 # LONG WIRES AND NETS NEAR THE LIMIT
+# The repeaters are spaced on the placement estimate, as in the placement stage. On the global routes the resizer
+# couldn't build the tree of a net whose driver shares its routing cell with a load (RSZ-0074 on net539, the
+# mod_out[102] register and its scan neighbour).
+estimate_parasitics -placement
 source [file join [file dirname [info script]] long_wires.tcl]
+estimate_parasitics -global_routing
 
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
