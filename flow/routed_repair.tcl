@@ -20,9 +20,6 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 puts "slew violations: [sta::max_slew_violation_count]"
 
-# NETS NEAR THE SLEW LIMIT
-source [file join [file dirname [info script]] slew_nets.tcl]
-
 # DATABASE BEFORE REPAIR
 # Cells and net connections are recorded, so that only the nets that repair touches lose their wires.
 set block [ord::get_db_block]
@@ -105,8 +102,7 @@ source [file join [file dirname [info script]] port_balance.tcl]
 # GLOBAL ROUTES
 # The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
 # again, with the layer adjustments of the route stage. They come after the balance, because a late group's copy
-# adds a net that the incremental router doesn't route before the estimate (EST-0005), and routing it there with
-# an extra end and start of the incremental mode left another net's tree incomplete (RSZ-0074).
+# adds a net that the incremental router has no route for at the estimate (EST-0005).
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
 global_route -start_incremental
@@ -116,13 +112,10 @@ global_route -start_incremental
 # route stage. The clock leaves above were judged on the extracted wires.
 estimate_parasitics -global_routing
 
-# LONG WIRES AND NETS NEAR THE LIMIT
-# The repeaters are spaced on the placement estimate, as in the placement stage. On the global routes the resizer
-# couldn't build the tree of a net whose driver shares its routing cell with a load (RSZ-0074 on net539, the
-# mod_out[102] register and its scan neighbour).
-estimate_parasitics -placement
-source [file join [file dirname [info script]] long_wires.tcl]
-estimate_parasitics -global_routing
+# The long-wire repeaters of the placement stage are not repeated here. On the global-route estimate the resizer
+# could not build the tree of a net whose driver shares a routing cell with a load (RSZ-0074), and the legalizer
+# then crashed. On the placement estimate they changed about 2,500 nets, and the incremental router did not finish
+# routing them in 20 minutes.
 
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
