@@ -110,8 +110,10 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
 
   # Late: a balance buffer of an earlier round in front of the group is taken out again. Otherwise the group moves
   # one level up the tree on a copy of the buffer above its own, because hanging it on the upper net itself loaded
-  # one leaf driver with 129 sinks and broke the clock slew limit. The copy stands beside the buffer it copies, since
-  # copies placed at their groups loaded the net above with long wires (0.84 ns of slew at the slow corner).
+  # one leaf driver with 129 sinks and broke the clock slew limit. The copy is at least a clkbuf_8 and stands halfway
+  # between the buffer it copies and its group. Copies placed at their groups loaded the net above with long wires
+  # (0.84 ns of slew at the slow corner), and copies beside the buffer drove their groups over up to 900 um (183 ps
+  # at the typical corner on one register, 132 ps on nine registers behind a clkbuf_4).
   foreach targets $late {
     set net [[lindex $targets 0] getNet]
     set driver [$net getFirstOutput]
@@ -126,12 +128,17 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
       if {$upper_driver eq "NULL" || ![regexp {clkbuf|_buf_} [[[$upper_driver getInst] getMaster] getName]]} continue
       set source_net [[[$upper_driver getInst] findITerm A] getNet]
       while {[$block findInst port_late_$port_balance_late] ne "NULL"} { incr port_balance_late }
-      set copy [odb::dbInst_create $block [[$upper_driver getInst] getMaster] port_late_$port_balance_late]
+      set master [[$upper_driver getInst] getMaster]
+      if {[regexp {clkbuf_[124]$} [$master getName]]} { set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] }
+      set copy [odb::dbInst_create $block $master port_late_$port_balance_late]
       set new_net [odb::dbNet_create $block port_late_net_$port_balance_late]
       $new_net setSigType CLOCK
       [$copy findITerm A] connect $source_net
       [$copy findITerm X] connect $new_net
-      $copy setLocation {*}[[$upper_driver getInst] getLocation]
+      lassign [[$upper_driver getInst] getLocation] upper_x upper_y
+      lassign [group_location $targets] group_x group_y
+      set units [$block getDbUnitsPerMicron]
+      $copy setLocation [expr {round(($upper_x + $group_x * $units) / 2.0)}] [expr {round(($upper_y + $group_y * $units) / 2.0)}]
       $copy setPlacementStatus PLACED
       incr port_balance_late
       incr port_balance_copied
