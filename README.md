@@ -17,6 +17,14 @@ level bench. Two classes are open and stand in `signoff/pending`: electrical (sl
 diodes) and clocks (clock-pin slew behind one overloaded tree buffer). Our own checks passed on the same database.
 Its figures are recorded in `runs/signoff.csv`.
 
+The flow has changed since `route-4` to close those two classes: tie-driven buffers are removed, long signal and clock
+wires are repeated after placement and after the clock tree, slow clock nets are split again, and late port groups
+move onto copies of the buffer above them. Two clean runs of the changed flow (`route-5`, `route-6`) reached detailed
+routing with no global-route overflow and no routing violation, and stopped in the routed repair
+(`runs/route-5.rst`, `runs/route-6.rst`). Their restarts from the routed repair had not finished when this was
+written, so no sign-off figure of the changed flow exists yet, and the table below is still `route-4`'s. Release 1.0
+is not declared.
+
 ## Targets and results
 
 Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-4` is the clean build of
@@ -109,6 +117,9 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 - Port registers are placed by the global placer. Held at the core edge they made global routing overflow at the top
   of the corridor and at the east end of the band (`runs/route-4b.rst`), so the pass-through's stages do not sit at
   the north and south edges as the plan says.
+- The routed repair no longer repeats long wires or the nets near the slew limit: on the routed design the resizer
+  could not build their trees from the global routes, and on placement estimates the incremental router did not
+  finish rerouting them (`runs/route-5.rst`). Those nets are repeated at placement and in the ECO only.
 - The ECO on `route-4` (`eco-3`) meets both ECO figures and passes slack and antenna on the updated kit, with
   electrical and clocks open as in the frozen design. No single `make signoff` builds both databases yet, and release
   1.0 is not declared.
