@@ -54,6 +54,14 @@ limit. The routed repair then stopped five times, each time on the next problem:
 
 The long-wire and near-limit repeaters are therefore left out of the routed repair (commit 01bbd66), which is again
 the routed repair of ``route-4`` with the port balance before the global routes. They stay in the placement stage
-and in the ECO. The run was restarted from the routed repair with that commit in the same build. Its stage inputs up
-to detailed routing are unchanged, so it reuses the routed database above. That restarted run had not finished when
-this record was written, so it has no result here.
+and in the ECO. The run was restarted from the routed repair with that commit in the same build, whose stage inputs
+up to detailed routing are unchanged. It stopped again, now inside ``repair_design``::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_pilot_tracker/u_product_tree/_8030_/Y'
+    and net 'u_pilot_tracker/u_product_tree/_2831_' at grid (1328250, 1493850): found route to 2 pins, expected 3
+
+So the failure to build trees from the global routes is not limited to the long-wire pass. It is met on this
+database by any repair that works on the global-route estimate, while ``route-4``'s routed repair with the same
+commands did not meet it. Its cause is not found yet. The next step is to find which difference from ``route-4``
+(the global routes made after the balance, or this database's pins) gives incomplete route trees, or to let the
+routed repair work on placement estimates of the changed nets only.

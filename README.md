@@ -21,9 +21,10 @@ The flow has changed since `route-4` to close those two classes: tie-driven buff
 wires are repeated after placement and after the clock tree, slow clock nets are split again, and late port groups
 move onto copies of the buffer above them. Two clean runs of the changed flow (`route-5`, `route-6`) reached detailed
 routing with no global-route overflow and no routing violation, and stopped in the routed repair
-(`runs/route-5.rst`, `runs/route-6.rst`). Their restarts from the routed repair had not finished when this was
-written, so no sign-off figure of the changed flow exists yet, and the table below is still `route-4`'s. Release 1.0
-is not declared.
+(`runs/route-5.rst`, `runs/route-6.rst`). The restart of `route-5` from the routed repair stopped again, because the
+resizer could not build a net's tree from the global routes (RSZ-0074). No sign-off figure of the changed flow exists
+yet, so `make signoff` on the current commit fails in the routed repair, and the table below is still `route-4`'s.
+Release 1.0 is not declared.
 
 ## Targets and results
 
