@@ -40,5 +40,6 @@ Hold takes 1,772 buffers against 1,115 in ``route-5``, because the added buffers
 
 Both runs then stopped in the routed repair on the problems recorded in ``route-5.rst``: the first with the legalizer
 crash, the second with ``repair_design`` making no progress. The second was restarted from the routed repair with
-commit 95a9505 in the same build. That run had not finished when this record was written, so no extracted clock or
-electrical figure exists for this attempt yet.
+commit 95a9505 in the same build. Unlike the restart of ``route-5``, it passed ``repair_design`` and was in the
+routed repair's detailed routing when this record was written, so no extracted clock or electrical figure exists
+for this attempt yet.
