@@ -8,8 +8,9 @@ source /opt/signoff/sdc.tcl
 global port_balance_inserted port_balance_late port_balance_copied
 set block [ord::get_db_block]
 # The routed repair runs one round on the extracted wires, with a wider window (port_balance_* set by the caller).
-global port_balance_window port_balance_rounds port_balance_estimate
+global port_balance_window port_balance_rounds port_balance_estimate port_balance_by_leaf
 if {![info exists port_balance_window]} { set port_balance_window 0.12e-9 }
+if {![info exists port_balance_by_leaf]} { set port_balance_by_leaf 0 }
 if {![info exists port_balance_rounds]} { set port_balance_rounds 8 }
 if {![info exists port_balance_estimate]} { set port_balance_estimate 1 }
 if {![info exists port_balance_inserted]} { set port_balance_inserted 0 }
@@ -63,7 +64,7 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
   dict for {pin corners} $latencies {
     set iterm [sta::sta_to_db_pin $pin]
     if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
-    set gate [clock_gate_above $iterm]
+    set gate [expr {$port_balance_by_leaf ? "" : [clock_gate_above $iterm]}]
     set key [expr {$gate ne "" ? [list gate [$gate getName]] : [list leaf [[$iterm getNet] getName]]}]
     dict lappend groups $key [list $iterm [dict get $corners slow] [dict get $corners fast]]
   }

@@ -93,11 +93,109 @@ puts "clock leaf drivers resized: $resized_clock_drivers"
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
 # The extracted wires can shift a group that the tree stage left in its window, so one more round of the same
-# balance runs here, on the extracted wires, for groups more than 0.3 ns away.
+# balance runs here, on the extracted wires, for groups more than 0.3 ns away. Its groups are leaf nets, because
+# sign-off judges each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second
+# leaf buffer while the group's mean was within 0.25 ns.
 set ::port_balance_window 0.3e-9
+set ::port_balance_by_leaf 1
 set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
+
+# SLOW NETS ON THE EXTRACTED WIRES
+# The global-route estimate reads far less capacitance than the extraction on long nets, most of it coupling (255 fF
+# extracted against about 90 fF estimated on one 526 um repeater net), so route-6's repair left 109 signal nets over
+# the limit, and the extraction had put 105 of them over 0.45 ns before repair. Their drivers are sized here on the
+# extracted wires, for 0.4 ns with slew taken as inverse to drive strength. A driver at the largest size of its
+# family gets a buffer, beside it for a logic cell and halfway to the loads for a buffer. Clock nets are left to
+# the clock stage, and nets driven by a port or a macro to their budgets.
+source [file join [file dirname [info script]] slew_nets.tcl]
+set clock_nets [dict create]
+set queue [lmap port {clk pkt_clk} {[$block findBTerm $port] getNet}]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv|dlclkp|__buf_|__inv_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+set slow_target 0.4
+set slow_sizes {1 2 3 4 6 8 12 16}
+set slow_resized 0
+set slow_buffered 0
+set slow_left {}
+foreach name [lsort [dict keys $::long_wire_extra]] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    lappend slow_left $name
+    continue
+  }
+  if {[dict exists $clock_nets $name]} {
+    lappend slow_left $name
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set worst 0.0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    lappend loads $iterm
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  if {![regexp {^(.*)_(\d+)$} [[$driver_inst getMaster] getName] -> family size] || ![llength $loads]} {
+    lappend slow_left $name
+    continue
+  }
+  set need [expr {$size * $worst / $slow_target}]
+  set larger {}
+  foreach candidate $slow_sizes {
+    if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+      lappend larger $candidate
+    }
+  }
+  if {[llength $larger]} {
+    set chosen [lindex $larger end]
+    foreach candidate $larger {
+      if {$candidate >= $need} {
+        set chosen $candidate
+        break
+      }
+    }
+    $driver_inst swapMaster [$db findMaster ${family}_$chosen]
+    incr slow_resized
+    continue
+  }
+  set is_buffer [regexp {__(clk)?buf_} [[$driver_inst getMaster] getName]]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set units [$block getDbUnitsPerMicron]
+  lassign [group_location $loads] load_x load_y
+  while {[$block findInst slow_net_buffer_$slow_buffered] ne "NULL"} { incr slow_buffered }
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_[expr {$is_buffer ? 16 : 8}]] \
+    slow_net_buffer_$slow_buffered]
+  set new_net [odb::dbNet_create $block slow_net_$slow_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  if {$is_buffer} {
+    $buffer setLocation [expr {round(($driver_x + $load_x * $units) / 2.0)}] [expr {round(($driver_y + $load_y * $units) / 2.0)}]
+  } else {
+    $buffer setLocation $driver_x $driver_y
+  }
+  $buffer setPlacementStatus PLACED
+  incr slow_buffered
+}
+puts "slow nets on the extracted wires: [dict size $::long_wire_extra], $slow_resized drivers resized,\
+  $slow_buffered buffers inserted, [llength $slow_left] left: [join $slow_left {, }]"
 
 # GLOBAL ROUTES
 # The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
