@@ -36,6 +36,26 @@ proc net_pins { net } {
 proc inst_state { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+# Cells left alone are locked, so that only new and resized cells move.
+proc legalize_changed {cells_before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set locked_placement [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$locked_placement} {
+    puts "legalization with locked cells failed ($message), so every cell may move"
+    detailed_placement
+  }
+}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [inst_state $inst]
@@ -90,25 +110,7 @@ dict for {name worst} $leaf_slew {
 }
 puts "clock leaf drivers resized: $resized_clock_drivers"
 
-# PORT REGISTERS
-# Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
-# The extracted wires can shift a group that the tree stage left in its window, so one more round of the same
-# balance runs here, on the extracted wires, for groups more than 0.3 ns away. Its groups are leaf nets, because
-# sign-off judges each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second
-# leaf buffer while the group's mean was within 0.25 ns.
-set ::port_balance_window 0.3e-9
-set ::port_balance_by_leaf 1
-set ::port_balance_rounds 1
-set ::port_balance_estimate 0
-source [file join [file dirname [info script]] port_balance.tcl]
-
-# SLOW NETS ON THE EXTRACTED WIRES
-# The global-route estimate reads far less capacitance than the extraction on long nets, most of it coupling (255 fF
-# extracted against about 90 fF estimated on one 526 um repeater net), so route-6's repair left 109 signal nets over
-# the limit, and the extraction had put 105 of them over 0.45 ns before repair. Their drivers are sized here on the
-# extracted wires, for 0.4 ns with slew taken as inverse to drive strength. A driver at the largest size of its
-# family gets a buffer, beside it for a logic cell and halfway to the loads for a buffer. Clock nets are left to
-# the clock stage, and nets driven by a port or a macro to their budgets.
+# NETS NEAR THE SLEW LIMIT ON THE EXTRACTED WIRES
 source [file join [file dirname [info script]] slew_nets.tcl]
 set clock_nets [dict create]
 set queue [lmap port {clk pkt_clk} {[$block findBTerm $port] getNet}]
@@ -124,6 +126,122 @@ while {[llength $queue]} {
     }
   }
 }
+
+# A repeater that falls on a macro or its channel margin is moved along the line from its driver to its loads,
+# because global routing has no capacity on a macro for its pins and stops with overflow.
+set units [$block getDbUnitsPerMicron]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {10 * $units}]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+proc repeater_location {from_x from_y to_x to_y} {
+  foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9} {
+    set x [expr {round($from_x + $fraction * ($to_x - $from_x))}]
+    set y [expr {round($from_y + $fraction * ($to_y - $from_y))}]
+    set free 1
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y]
+    }
+  }
+  return [list $from_x $from_y]
+}
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
+# The extracted wires can shift a group that the tree stage left in its window, so one more round of the same
+# balance runs here, on the extracted wires, for groups more than 0.3 ns away. Its groups are leaf nets, because
+# sign-off judges each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second
+# leaf buffer while the group's mean was within 0.25 ns.
+set ::port_balance_window 0.3e-9
+set ::port_balance_by_leaf 1
+set ::port_balance_rounds 1
+set ::port_balance_estimate 0
+source [file join [file dirname [info script]] port_balance.tcl]
+
+# SLOW CLOCK NETS
+# A clock net over 0.45 ns is driven by the largest clock buffer already. A net with one load gets a repeater
+# halfway to it, and a net with more loads a copy of its driver, beside it, for the half of the loads farther away.
+# Their antenna diodes are taken off, since the nets are routed again and checked for antennas. This runs after the
+# port balance, because the new nets have no extracted wires, and a balance that saw them without wires moved 16
+# groups by up to 0.6 ns in a trial.
+set clock_repeated 0
+set clock_copied 0
+set clock_index 0
+foreach name [lsort [dict keys $::long_wire_extra]] {
+  if {![dict exists $clock_nets $name]} continue
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {clkbuf_16} [[[$driver getInst] getMaster] getName]]} continue
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set inst [$iterm getInst]
+    if {[string match *diode* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    lassign [$inst getLocation] load_x load_y
+    lappend loads [list [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}] $iterm $load_x $load_y]
+  }
+  set loads [lsort -integer -index 0 $loads]
+  if {[llength $loads] == 1} {
+    set moved $loads
+  } else {
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $moved {
+    set sum_x [expr {$sum_x + [lindex $load 2]}]
+    set sum_y [expr {$sum_y + [lindex $load 3]}]
+  }
+  set far_x [expr {$sum_x / [llength $moved]}]
+  set far_y [expr {$sum_y / [llength $moved]}]
+  while {[$block findInst slow_clock_$clock_index] ne "NULL"} { incr clock_index }
+  set buffer [odb::dbInst_create $block [$driver_inst getMaster] slow_clock_$clock_index]
+  set new_net [odb::dbNet_create $block slow_clock_net_$clock_index]
+  $new_net setSigType CLOCK
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm X] connect $new_net
+  if {[llength $loads] == 1} {
+    [$buffer findITerm A] connect $net
+    $buffer setLocation {*}[repeater_location $driver_x $driver_y $far_x $far_y]
+    incr clock_repeated
+  } else {
+    [$buffer findITerm A] connect [[$driver_inst findITerm A] getNet]
+    $buffer setLocation $driver_x $driver_y
+    incr clock_copied
+  }
+  $buffer setPlacementStatus PLACED
+  puts "slow clock net $name: [llength $loads] loads, [llength $moved] moved to [$buffer getName]"
+}
+puts "slow clock nets: $clock_repeated repeaters, $clock_copied driver copies"
+
+# SLOW NETS ON THE EXTRACTED WIRES
+# The global-route estimate reads far less capacitance than the extraction on long nets, most of it coupling (255 fF
+# extracted against about 90 fF estimated on one 526 um repeater net), so route-6's repair left 109 signal nets over
+# the limit, and the extraction had put 105 of them over 0.45 ns before repair. Their drivers are sized here on the
+# extracted wires, for 0.4 ns with slew taken as inverse to drive strength. A driver at the largest size of its
+# family gets a buffer, beside it for a logic cell and halfway to the loads for a buffer. Nets driven by a port or a
+# macro are left to their budgets.
 set slow_target 0.4
 set slow_sizes {1 2 3 4 6 8 12 16}
 set slow_resized 0
@@ -174,7 +292,6 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
   }
   set is_buffer [regexp {__(clk)?buf_} [[$driver_inst getMaster] getName]]
   lassign [$driver_inst getLocation] driver_x driver_y
-  set units [$block getDbUnitsPerMicron]
   lassign [group_location $loads] load_x load_y
   while {[$block findInst slow_net_buffer_$slow_buffered] ne "NULL"} { incr slow_buffered }
   set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_[expr {$is_buffer ? 16 : 8}]] \
@@ -187,7 +304,7 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
   if {$is_buffer} {
-    $buffer setLocation [expr {round(($driver_x + $load_x * $units) / 2.0)}] [expr {round(($driver_y + $load_y * $units) / 2.0)}]
+    $buffer setLocation {*}[repeater_location $driver_x $driver_y [expr {$load_x * $units}] [expr {$load_y * $units}]]
   } else {
     $buffer setLocation $driver_x $driver_y
   }
@@ -196,6 +313,30 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
 }
 puts "slow nets on the extracted wires: [dict size $::long_wire_extra], $slow_resized drivers resized,\
   $slow_buffered buffers inserted, [llength $slow_left] left: [join $slow_left {, }]"
+
+# NEW CELLS OFF THE MACROS
+# A copy of the port balance can fall on a macro as well. Any new cell that stands on a macro or its margin is moved
+# to the nearest side, and legalization places it later.
+set off_macros 0
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+    set sides [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+      [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+    $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+    incr off_macros
+    break
+  }
+}
+puts "new cells moved off macros: $off_macros"
+
+# The changed cells are legalized before global routing. Unplaced copies and resized cells that overlap others can
+# put two pins of a net on one spot, and the resizer then failed to build that net's tree from the global routes
+# (RSZ-0074, found route to 2 pins, expected 3) in route-5 and in a trial of this repair.
+legalize_changed $cells_before
 
 # GLOBAL ROUTES
 # The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
@@ -230,24 +371,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.1
 
 # LEGALIZATION
-# Cells that repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set locked_placement [catch {detailed_placement} message]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {$locked_placement} {
-  puts "legalization with locked cells failed ($message), so every cell may move"
-  detailed_placement
-}
+legalize_changed $cells_before
 check_placement -verbose
 global_connect
 
