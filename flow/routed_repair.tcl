@@ -333,9 +333,7 @@ foreach inst [$block getInsts] {
 }
 puts "new cells moved off macros: $off_macros"
 
-# The changed cells are legalized before global routing. Unplaced copies and resized cells that overlap others can
-# put two pins of a net on one spot, and the resizer then failed to build that net's tree from the global routes
-# (RSZ-0074, found route to 2 pins, expected 3) in route-5 and in a trial of this repair.
+# The changed cells are legalized before global routing, so that the routes start from the pins where they stand.
 legalize_changed $cells_before
 
 # GLOBAL ROUTES
@@ -356,6 +354,28 @@ estimate_parasitics -global_routing
 # then crashed. On the placement estimate they changed about 2,500 nets, and the incremental router did not finish
 # routing them in 20 minutes.
 
+# SLEW REPAIR AROUND NETS WITHOUT A TREE
+# On some nets the resizer cannot build a tree from the global routes (RSZ-0074, found route to 2 pins, expected 3,
+# on u_pilot_tracker/u_product_tree/_2831_ in route-5 and in a trial of this repair, with none of its cells changed),
+# and the error stops repair for the whole design. Such a net is left out by dont_touch, written to the log, and repair starts again. The resizer
+# checks the net before it changes anything on it.
+proc repair_slew {} {
+  for {set left_out 0} {$left_out < 20} {incr left_out} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin 10 -cap_margin 10} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    puts "slew repair: net $name left out, no tree on its global routes"
+    set_dont_touch [sta::find_net $name]
+  }
+  error "slew repair failed after leaving out 20 nets"
+}
+
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
 # is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
@@ -365,9 +385,9 @@ estimate_parasitics -global_routing
 # met5, for a buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew
 repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew
 repair_timing -hold -hold_margin 0.1
 
 # LEGALIZATION
