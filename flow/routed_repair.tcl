@@ -36,26 +36,6 @@ proc net_pins { net } {
 proc inst_state { inst } {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-# Cells left alone are locked, so that only new and resized cells move.
-proc legalize_changed {cells_before} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set locked_placement [catch {detailed_placement} message]
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  if {$locked_placement} {
-    puts "legalization with locked cells failed ($message), so every cell may move"
-    detailed_placement
-  }
-}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [inst_state $inst]
@@ -127,6 +107,21 @@ while {[llength $queue]} {
   }
 }
 
+# The worst slew at a load of each of these nets, and its driver, as the extraction gives them
+set slow_worst [dict create]
+dict for {name flag} $::long_wire_extra {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  dict set slow_worst $name [list $worst $master]
+}
+
 # A repeater that falls on a macro or its channel margin is moved along the line from its driver to its loads,
 # because global routing has no capacity on a macro for its pins and stops with overflow.
 set units [$block getDbUnitsPerMicron]
@@ -158,24 +153,122 @@ proc repeater_location {from_x from_y to_x to_y} {
   return [list $from_x $from_y]
 }
 
+# A new cell that stands on a macro or its margin is moved to the nearest side, and legalization places it later.
+# Copies of the port balance and the repeaters below can fall there.
+proc move_off_macros {cells_before} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+      set sides [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+        [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+      $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+      incr moved
+      break
+    }
+  }
+  puts "new cells moved off macros: $moved"
+}
+
+# GLOBAL ROUTES
+# The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
+# again, with the layer adjustments of the route stage. Nothing in the netlist changes before them.
+source [file join [file dirname [info script]] route_setup.tcl]
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
+global_route -start_incremental
+
+# ESTIMATED PARASITICS
+# The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
+# route stage. The clock leaves above were judged on the extracted wires.
+estimate_parasitics -global_routing
+
+# The long-wire repeaters of the placement stage are not repeated here. On the global-route estimate the resizer
+# could not build the tree of a net whose driver shares a routing cell with a load (RSZ-0074), and the legalizer
+# then crashed. On the placement estimate they changed about 2,500 nets, and the incremental router did not finish
+# routing them in 20 minutes.
+
+# SLEW REPAIR AROUND NETS WITHOUT A TREE
+# The resizer cannot build a tree from the global routes on some short nets (RSZ-0074, found route to 1 pins,
+# expected 2), and the error stops repair for the whole design. In a trial of this repair all of the first 20 such
+# nets had at most four pins within 10 um, in the product tree and the lane multipliers, none of them changed. Nets
+# of at most four pins within 15 um are left out of slew repair by dont_touch, because their wire adds no slew to
+# speak of. Any other net that fails is left out as well, written to the log, and repair starts again. The resizer
+# checks a net before it changes anything on it.
+proc repair_slew {} {
+  set block [ord::get_db_block]
+  set short_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0 || [$net getITermCount] > 4} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= 15 * [$block getDbUnitsPerMicron]} {
+      lappend short_nets [sta::find_net [$net getName]]
+    }
+  }
+  set_dont_touch $short_nets
+  puts "slew repair: [llength $short_nets] short nets left out"
+  set left_out {}
+  while {[llength $left_out] < 50} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin 10 -cap_margin 10} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    puts "slew repair: net $name left out, no tree on its global routes"
+    lappend left_out [sta::find_net $name]
+    set_dont_touch [lindex $left_out end]
+  }
+  unset_dont_touch [concat $short_nets $left_out]
+  if {$failed} {
+    error "slew repair failed after leaving out 50 nets"
+  }
+}
+
+# HOLD, SLEW AND CAPACITANCE
+# The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
+# is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
+# limit, so repair aims 10% below it. A 20% margin changed 5,291 cells, and the detailed router then took 35
+# minutes. The delay cells stay unused, as in the tree stage, because the kit update bans them. The filler step
+# doesn't apply the platform's list of unused cells, and without it repair took a probe cell, whose supply pin is on
+# met5, for a buffer.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
+repair_slew
+repair_timing -hold -hold_margin 0.1
+repair_slew
+repair_timing -hold -hold_margin 0.1
+
 # PORT REGISTERS
 # Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
-# The extracted wires can shift a group that the tree stage left in its window, so one more round of the same
-# balance runs here, on the extracted wires, for groups more than 0.3 ns away. Its groups are leaf nets, because
-# sign-off judges each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second
-# leaf buffer while the group's mean was within 0.25 ns.
+# Routing can shift a group that the tree stage left in its window, so one more round of the same balance runs here,
+# on the global-route estimate, for groups more than 0.3 ns away. Its groups are leaf nets, because sign-off judges
+# each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second leaf buffer while
+# the group's mean was within 0.25 ns. It runs after repair, because its copies, made before global routing in two
+# trials, left the resizer without trees for many short nets that they did not touch (RSZ-0074).
 set ::port_balance_window 0.3e-9
 set ::port_balance_by_leaf 1
 set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
+move_off_macros $cells_before
+
+# CHANGES FROM THE EXTRACTED SLEWS
+# These come after repair on the estimate and take effect when the touched nets are routed again. Made before global
+# routing, they left the resizer without trees for many short nets that they did not touch (RSZ-0074). Made before
+# the port balance, the new nets without wires moved 16 groups by up to 0.6 ns in a trial.
 
 # SLOW CLOCK NETS
 # A clock net over 0.45 ns is driven by the largest clock buffer already. A net with one load gets a repeater
 # halfway to it, and a net with more loads a copy of its driver, beside it, for the half of the loads farther away.
-# Their antenna diodes are taken off, since the nets are routed again and checked for antennas. This runs after the
-# port balance, because the new nets have no extracted wires, and a balance that saw them without wires moved 16
-# groups by up to 0.6 ns in a trial.
+# Their antenna diodes are taken off, since the nets are routed again and checked for antennas.
 set clock_repeated 0
 set clock_copied 0
 set clock_index 0
@@ -238,8 +331,9 @@ puts "slow clock nets: $clock_repeated repeaters, $clock_copied driver copies"
 # SLOW NETS ON THE EXTRACTED WIRES
 # The global-route estimate reads far less capacitance than the extraction on long nets, most of it coupling (255 fF
 # extracted against about 90 fF estimated on one 526 um repeater net), so route-6's repair left 109 signal nets over
-# the limit, and the extraction had put 105 of them over 0.45 ns before repair. Their drivers are sized here on the
-# extracted wires, for 0.4 ns with slew taken as inverse to drive strength. A driver at the largest size of its
+# the limit, and the extraction had put 105 of them over 0.45 ns before repair. Their drivers are sized here from
+# the extracted slews, for 0.4 ns with slew taken as inverse to drive strength, unless repair sized them further.
+# A driver that repair replaced by another function is left alone. A driver at the largest size of its
 # family gets a buffer, beside it for a logic cell and halfway to the loads for a buffer. Nets driven by a port or a
 # macro are left to their budgets.
 set slow_target 0.4
@@ -259,15 +353,15 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
     continue
   }
   set driver_inst [$driver getInst]
-  set worst 0.0
   set loads {}
   foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    lappend loads $iterm
-    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
   }
-  if {![regexp {^(.*)_(\d+)$} [[$driver_inst getMaster] getName] -> family size] || ![llength $loads]} {
+  lassign [dict get $slow_worst $name] worst extracted_master
+  if {![regexp {^(.*)_(\d+)$} $extracted_master -> family size] || ![llength $loads]
+      || ![string match ${family}_* [[$driver_inst getMaster] getName]]} {
     lappend slow_left $name
     continue
   }
@@ -286,8 +380,11 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
         break
       }
     }
-    $driver_inst swapMaster [$db findMaster ${family}_$chosen]
-    incr slow_resized
+    regexp {_(\d+)$} [[$driver_inst getMaster] getName] -> repaired_size
+    if {$repaired_size < $chosen} {
+      $driver_inst swapMaster [$db findMaster ${family}_$chosen]
+      incr slow_resized
+    }
     continue
   }
   set is_buffer [regexp {__(clk)?buf_} [[$driver_inst getMaster] getName]]
@@ -315,83 +412,27 @@ puts "slow nets on the extracted wires: [dict size $::long_wire_extra], $slow_re
   $slow_buffered buffers inserted, [llength $slow_left] left: [join $slow_left {, }]"
 
 # NEW CELLS OFF THE MACROS
-# A copy of the port balance can fall on a macro as well. Any new cell that stands on a macro or its margin is moved
-# to the nearest side, and legalization places it later.
-set off_macros 0
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  foreach box $::macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
-    set sides [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
-      [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
-    $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
-    incr off_macros
-    break
-  }
-}
-puts "new cells moved off macros: $off_macros"
-
-# The changed cells are legalized before global routing, so that the routes start from the pins where they stand.
-legalize_changed $cells_before
-
-# GLOBAL ROUTES
-# The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
-# again, with the layer adjustments of the route stage. They come after the balance, because a late group's copy
-# adds a net that the incremental router has no route for at the estimate (EST-0005).
-source [file join [file dirname [info script]] route_setup.tcl]
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
-global_route -start_incremental
-
-# ESTIMATED PARASITICS
-# The resizer stalls on nets that carry extracted parasitics, so repair works on the global-route estimate, as in the
-# route stage. The clock leaves above were judged on the extracted wires.
-estimate_parasitics -global_routing
-
-# The long-wire repeaters of the placement stage are not repeated here. On the global-route estimate the resizer
-# could not build the tree of a net whose driver shares a routing cell with a load (RSZ-0074), and the legalizer
-# then crashed. On the placement estimate they changed about 2,500 nets, and the incremental router did not finish
-# routing them in 20 minutes.
-
-# SLEW REPAIR AROUND NETS WITHOUT A TREE
-# On some nets the resizer cannot build a tree from the global routes (RSZ-0074, found route to 2 pins, expected 3,
-# on u_pilot_tracker/u_product_tree/_2831_ in route-5 and in a trial of this repair, with none of its cells changed),
-# and the error stops repair for the whole design. Such a net is left out by dont_touch, written to the log, and repair starts again. The resizer
-# checks the net before it changes anything on it.
-proc repair_slew {} {
-  for {set left_out 0} {$left_out < 20} {incr left_out} {
-    utl::teeStringBegin
-    set failed [catch {repair_design -slew_margin 10 -cap_margin 10} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]} {
-      error $message
-    }
-    puts "slew repair: net $name left out, no tree on its global routes"
-    set_dont_touch [sta::find_net $name]
-  }
-  error "slew repair failed after leaving out 20 nets"
-}
-
-# HOLD, SLEW AND CAPACITANCE
-# The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
-# is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
-# limit, so repair aims 10% below it. A 20% margin changed 5,291 cells, and the detailed router then took 35
-# minutes. The delay cells stay unused, as in the tree stage, because the kit update bans them. The filler step
-# doesn't apply the platform's list of unused cells, and without it repair took a probe cell, whose supply pin is on
-# met5, for a buffer.
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
-repair_slew
-repair_timing -hold -hold_margin 0.1
-repair_slew
-repair_timing -hold -hold_margin 0.1
+move_off_macros $cells_before
 
 # LEGALIZATION
-legalize_changed $cells_before
+# Cells that repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set locked_placement [catch {detailed_placement} message]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {$locked_placement} {
+  puts "legalization with locked cells failed ($message), so every cell may move"
+  detailed_placement
+}
 check_placement -verbose
 global_connect
 
