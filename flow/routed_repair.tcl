@@ -255,6 +255,7 @@ repair_timing -hold -hold_margin 0.1
 # trials, left the resizer without trees for many short nets that they did not touch (RSZ-0074).
 set ::port_balance_window 0.3e-9
 set ::port_balance_by_leaf 1
+set ::port_balance_reuse 1
 set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
@@ -268,7 +269,8 @@ move_off_macros $cells_before
 # SLOW CLOCK NETS
 # A clock net over 0.45 ns is driven by the largest clock buffer already. A net with one load gets a repeater
 # halfway to it, and a net with more loads a copy of its driver, beside it, for the half of the loads farther away.
-# Their antenna diodes are taken off, since the nets are routed again and checked for antennas.
+# Their antenna diodes stay on the driver's net, because the global router keeps the pins of removed cells and
+# crashed on them in antenna repair in a trial.
 set clock_repeated 0
 set clock_copied 0
 set clock_index 0
@@ -283,10 +285,7 @@ foreach name [lsort [dict keys $::long_wire_extra]] {
   foreach iterm [$net getITerms] {
     if {$iterm eq $driver} continue
     set inst [$iterm getInst]
-    if {[string match *diode* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-      continue
-    }
+    if {[string match *diode* [[$inst getMaster] getName]]} continue
     lassign [$inst getLocation] load_x load_y
     lappend loads [list [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}] $iterm $load_x $load_y]
   }
