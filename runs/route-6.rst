@@ -40,6 +40,33 @@ Hold takes 1,772 buffers against 1,115 in ``route-5``, because the added buffers
 
 Both runs then stopped in the routed repair on the problems recorded in ``route-5.rst``: the first with the legalizer
 crash, the second with ``repair_design`` making no progress. The second was restarted from the routed repair with
-commit 95a9505 in the same build. Unlike the restart of ``route-5``, it passed ``repair_design`` and was in the
-routed repair's detailed routing when this record was written, so no extracted clock or electrical figure exists
-for this attempt yet.
+commit 95a9505 in the same build, which changes the routed repair only. It passed ``repair_design``, routed the
+5,490 touched nets and finished, and ``signoff run`` gave SIGNOFF OPEN with 27 checks passed and two open::
+
+    routed repair: 1978 cells new, resized or moved, 5490 nets to route again
+    OPEN  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 359 pins over; worst u_coefficient_generator/u_real_gain_tree/_2484_/A 0.7185 ns (at most 0.5)
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/ss_100C_1v60/clk: 0.50476 ns (at most 0.5), u_lane1/out_q[5]$_DFF_PN0_/CLK at 5.107, mean 4.602; 1 of 584 port registers over
+    SIGNOFF OPEN grouper (not signed off): 27 passed; open: clocks, electrical
+
+=========================================  ====================  ====================
+Figure (sign-off, extracted)               route-4               route-6
+=========================================  ====================  ====================
+setup slack at ss, func                    +1.259 ns             +1.390 ns
+hold slack, worst corner                   +0.057 ns             +0.037 ns
+clock-pin slew at typical (limit 150 ps)   639 ps, 122 over      147 ps, none over
+port registers from the mean (limit 0.5)   0.414 ns              0.505 ns, 1 of 584
+pins over the 0.5 ns slew limit at ss      732 (worst 1.712 ns)  359 (worst 0.719 ns)
+power on the workload (estimate)           130.9 mW              134.4 mW
+cell area                                  532,262 um2           548,430 um2
+=========================================  ====================  ====================
+
+The clock-pin slew is closed. The slew misses halved and their worst fell from 1.71 to 0.72 ns. The 359 pins sit on
+109 nets, and 105 of those nets were already over 0.45 ns on the extracted wires before the routed repair. The
+repair works on global-route estimates, which read much less coupling capacitance than the extraction on long nets
+(255 fF extracted against about 90 fF estimated on a 526 um repeater net). The one port register over the window
+sits behind a second leaf buffer of its gate group (+0.24 ns), while the balance judged the group by its mean.
+``route-7.rst`` takes both up. Our own checks passed on the restart's database (floorplan rules, hold buffers at
+2.26% of cell area, every banned cell in the replacement table, all 16 chains shifting, the four-state reset run).
+Its ECO was stopped in the ECO script, because the machine was needed for ``route-7``, so it has no ECO figure.
