@@ -6,7 +6,7 @@ enter at the west edge and leave at the east edge, the 144-bit modulator bus cro
 packet link and the scan ports sit on the north and south edges. The chip feeds the block from a supply ring through
 the ends of the met5 straps on the west and east edges.
 
-These notes give what the chip needs to place and time the block. Figures are from the routed database of ``route-4``
+These notes give what the chip needs to place and time the block. Figures are from the routed database of ``route-7``
 unless a note says otherwise. The design is not signed off yet, and the misses that affect the chip are listed under
 Known misses below.
 
@@ -65,20 +65,20 @@ Clocks
 ===========  =====  =======  ========================  ==============  ==================================
 Clock        Port   Period   Relation                  Port registers  Mean arrival at them, ss / tt / ff
 ===========  =====  =======  ========================  ==============  ==================================
-``clk``      west   12.5 ns  core, every unit          584             4.511 / 2.542 / 1.678 ns
-``pkt_clk``  north  25.0 ns  asynchronous to ``clk``   35              1.131 / 0.638 / 0.433 ns
+``clk``      west   12.5 ns  core, every unit          584             4.602 / 2.599 / 1.729 ns
+``pkt_clk``  north  25.0 ns  asynchronous to ``clk``   35              1.320 / 0.745 / 0.506 ns
 ===========  =====  =======  ========================  ==============  ==================================
 
-The arrivals are sign-off's on ``route-4``. A ``clkbuf_16`` at the ``clk`` port drives about 1.5 mm of wire to the
-root of the tree, and ``pkt_clk`` has its own small tree beside the link interface. The Liberty views give the whole
-tree as clock-tree paths of 3.12 to 5.09 ns for ``clk`` and 0.91 to 1.10 ns for ``pkt_clk`` at ss. In scan shift both
-clocks run at 50 ns.
+The arrivals are sign-off's on ``route-7``. A ``clkbuf_16`` at the ``clk`` port drives about 1.5 mm of wire to the
+root of the tree, and ``pkt_clk`` has its own small tree beside the link interface. The Liberty views of ``route-4``
+(not measured again on ``route-7``) give the whole tree as clock-tree paths of 3.12 to 5.09 ns for ``clk`` and 0.91 to
+1.10 ns for ``pkt_clk`` at ss. In scan shift both clocks run at 50 ns.
 
 The port budgets below count from the mean arrival at the port registers, not from the clock pin. At ss the block's
-``clk`` registers therefore see the edge about 4.5 ns after the pin, and the chip's tree must clock the registers that
-face the block about that much later than the pin. In the slow view, inputs on ``clk`` must be held 1.7 to 3.4 ns after
-the edge at the pin, and outputs on ``clk`` change 5.1 to 7.4 ns after it into 10.8 fF. The boundary should be timed
-with the views, which carry these arcs, and not from the budgets alone.
+``clk`` registers therefore see the edge about 4.6 ns after the pin, and the chip's tree must clock the registers that
+face the block about that much later than the pin. In the slow view of ``route-4``, inputs on ``clk`` must be held 1.7
+to 3.4 ns after the edge at the pin, and outputs on ``clk`` change 5.1 to 7.4 ns after it into 10.8 fF. The boundary
+should be timed with the views, which carry these arcs, and not from the budgets alone.
 
 Resets
 ------
@@ -189,13 +189,13 @@ so the chip's own part of the drop is what the block leaves. The analysis is sta
 supplies at the strap ends.
 
 =======  =================  ==========================  =============================
-Rail     Limit              Block, ``route-4``          Left to the chip
+Rail     Limit              Block, ``route-7``          Left to the chip
 =======  =================  ==========================  =============================
-``VDD``  3%, 54 mV          0.70%, 12.5 mV              2.30%, 41.5 mV
-``VSS``  3%, 54 mV          0.75%, 13.4 mV              2.25%, 40.6 mV
+``VDD``  3%, 54 mV          0.71%, 12.8 mV              2.29%, 41.2 mV
+``VSS``  3%, 54 mV          0.76%, 13.7 mV              2.24%, 40.3 mV
 =======  =================  ==========================  =============================
 
-Power on the workload is 130.9 mW, of which 91.2 mW is in the macros and 16.1 mW in the clocks (an estimate, see
+Power on the workload is 134.4 mW, of which 91.2 mW is in the macros and 18.5 mW in the clocks (an estimate, see
 below). Dynamic drop has not been analysed.
 
 Left to the chip
@@ -217,7 +217,7 @@ placement. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so chi
 gate-level netlist.
 
 =========  ===========  ============================  =========================================
-Chains     Clock        Flops (``route-4``)           Ports
+Chains     Clock        Flops (``route-7``)           Ports
 =========  ===========  ============================  =========================================
 0 to 5     ``clk``      277 each                      ``scan_in[5:0]``, ``scan_out[5:0]``
 6 to 14    ``clk``      276 each                      ``scan_in[14:6]``, ``scan_out[14:6]``
@@ -243,9 +243,9 @@ capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and sign-off's equivalence
 Frozen and ECO sets
 -------------------
 
-The frozen set is the hand-off set of the frozen candidate, ``route-4``. After sign-off a kit update bans the delay
+The frozen set is the hand-off set of the frozen candidate, ``route-7``. After sign-off a kit update bans the delay
 cells (``dlygate``, ``dlymetal``) and every ``a2111``, ``o2111``, ``a222`` and ``o221`` variant, and raises met1 to
-met3 wire capacitance by 15%. The ECO set then replaces the frozen set. ``route-4`` contains no ``dlygate`` or
+met3 wire capacitance by 15%. The ECO set then replaces the frozen set. ``route-7`` contains no ``dlygate`` or
 ``dlymetal`` cell, and its banned instances are 93 logic cells (74 ``o221ai``, 17 ``o2111ai`` and 2 ``a2111oi``).
 
 The ECO keeps the outline, every pin and the placement of every macro, and ``make eco-changes`` fails if any of the
@@ -253,23 +253,25 @@ three differs from the frozen database. The chip's floorplan, the pin map and th
 they are. The GDS, netlist, SPEF and the three Liberty views are replaced, and the boundary must be timed again with
 them. Each banned instance becomes the smallest function-equivalent set of allowed cells from the replacement table.
 Every other cell that the ECO adds, removes or resizes counts against 4% of the frozen instance count. The frozen set
-keeps at least 0.25 ns of setup slack at ss to absorb the extra capacitance, and ``route-4`` has +1.259 ns.
+keeps at least 0.25 ns of setup slack at ss to absorb the extra capacitance, and ``route-7`` has +1.390 ns.
 
-**Open item.** The ECO has run on ``route-3`` only, as ``eco-2`` in the run records. Its figures for ``route-4`` are to
-follow, and the ECO column below stays open until then.
+The ECO figures below are ``eco-4``, the ECO on ``route-7``'s frozen database (built byte for byte alike in
+``route-6``'s build of the same flow).
 
 ========================================  ============================  ===================================
-Figure                                    Frozen (``route-4``)          ECO
+Figure                                    Frozen (``route-7``)          ECO (``eco-4``)
 ========================================  ============================  ===================================
-setup WNS, ss, func                       +1.259 ns                     open, to follow for ``route-4``
-hold WNS, ss / ff                         +0.262 / +0.057 ns            open, to follow for ``route-4``
-banned instances                          93 logic cells                open, to follow for ``route-4``
-counted ECO changes                       none (reference)              open, to follow for ``route-4``
-pins over the 0.5 ns slew limit, ss       732                           open, to follow for ``route-4``
-static IR drop, worse rail                0.75%, 13.4 mV (``VSS``)      open, to follow for ``route-4``
-power, workload (estimate)                130.9 mW                      open, to follow for ``route-4``
-cell area                                 532,262 um2                   open, to follow for ``route-4``
-DRC, LVS                                  clean                         open, to follow for ``route-4``
+setup WNS, ss, func                       +1.390 ns                     +0.905 ns
+hold WNS, ss / ff                         +0.336 / +0.037 ns            +0.348 / +0.041 ns
+banned instances                          93 logic cells                none
+counted ECO changes                       none (reference)              1,329 of 68,964 (1.93%)
+pins over the 0.5 ns slew limit, ss       359                           482
+clock pins over 150 ps at tt              none (147 ps)                 1 (160 ps)
+port registers from the mean, ss          0.505 ns                      0.439 ns
+static IR drop, worse rail                0.76%, 13.7 mV (``VSS``)      0.77%, 13.8 mV
+power, workload (estimate)                134.4 mW                      135.7 mW
+cell area                                 548,431 um2                   556,042 um2
+DRC, LVS                                  clean                         clean
 ========================================  ============================  ===================================
 
 Estimates
@@ -280,18 +282,17 @@ The SRAM macros have a typical Liberty only, and it stands in at every corner. S
 an estimate.
 
 * Every internal path that starts or ends at a macro, in sign-off and in the three Liberty views. The worst setup
-  path at ss (+1.259 ns) runs from ``bin_in_frame`` to the page-control clock gate and touches no macro.
-* The power of 130.9 mW and its 91.2 mW in the macros, and with them both IR drop figures.
+  path at ss (+1.390 ns) runs between two registers of the pilot tracker (``job[0]`` to ``product_sums[21]``).
+* The power of 134.4 mW (135.7 mW after the ECO) and its 91.2 mW in the macros, and with them both IR drop figures.
 * The macros' pin limits.
 
 Known misses
 ------------
 
-* 122 of the 4,295 register clock pins exceed the 150 ps slew target at tt, worst 639 ps on a pass-through register.
-  Most of them hang on one tree buffer with 129 loads. All of them are inside the block.
-* Every one of the 584 ``clk`` port registers arrives within the 0.5 ns limit of the mean at ss, but the spread
-  misses the target of 300 ps. The worst is a lane-1 output register, 0.414 ns late. The views carry
-  these arrivals in their arcs.
-* 732 pins exceed the 0.5 ns slew limit at ss (worst 1.712 ns, on the data net of a tone-history bypass register).
-  No pin exceeds its capacitance limit. All of them are inside the block.
-* ``route-4`` holds 93 logic cells that the kit update bans and that the ECO must replace.
+* One of the 584 ``clk`` port registers, a lane-1 output register, arrives 0.505 ns after the mean at ss in the
+  frozen set, over the 0.5 ns limit. After the ECO every port register is within it (0.439 ns). Both sets miss the
+  target of 300 ps. The views carry these arrivals in their arcs.
+* 359 pins exceed the 0.5 ns slew limit at ss in the frozen set (worst 0.719 ns) and 482 after the ECO (worst
+  0.987 ns, 4 pins also at tt). No pin exceeds its capacitance limit. All of them are inside the block.
+* After the ECO one register clock pin reads 160 ps at tt against the 150 ps target. It is inside the block.
+* ``route-7`` holds 93 logic cells that the kit update bans, and the ECO replaces them.

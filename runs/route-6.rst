@@ -67,6 +67,6 @@ The clock-pin slew is closed. The slew misses halved and their worst fell from 1
 repair works on global-route estimates, which read much less coupling capacitance than the extraction on long nets
 (255 fF extracted against about 90 fF estimated on a 526 um repeater net). The one port register over the window
 sits behind a second leaf buffer of its gate group (+0.24 ns), while the balance judged the group by its mean.
-``route-7.rst`` takes both up. Our own checks passed on the restart's database (floorplan rules, hold buffers at
-2.26% of cell area, every banned cell in the replacement table, all 16 chains shifting, the four-state reset run).
-Its ECO was stopped in the ECO script, because the machine was needed for ``route-7``, so it has no ECO figure.
+``route-6a.rst`` records trials on both. Our own checks passed on the restart's database (floorplan rules, hold
+buffers at 2.26% of cell area, every banned cell in the replacement table, all 16 chains shifting, the four-state
+reset run).

@@ -1,5 +1,5 @@
-Routed repair from the extracted slews, trials on route-6's database
-====================================================================
+Routed repair from the extracted slews (trials on route-6's database)
+=====================================================================
 
 ``route-6`` left two misses on the extracted layout: 359 pins on 109 nets over the 0.5 ns slew limit, and one port
 register 0.505 ns from the mean. These trials change only the routed repair (and the routed round of the port
@@ -56,3 +56,33 @@ built every tree, and every trial that created cells before global routing lost 
 The routed repair now makes no netlist change before global routing and removes no cell after it. Nets of at most
 four pins within 15 um (42,771) are left out of slew repair by dont_touch, and any other net whose tree fails is left
 out and repair starts again. A late leaf buffer that drives only its group is moved up one level itself.
+
+Last trial
+----------
+
+The script of commit 6312ee0 ran through the routed repair, finishing and ``signoff run`` in the side build::
+
+    slew repair: 42771 short nets left out
+    [INFO RSZ-0034] Found 1192 slew violations.
+    port balance round 1: mean 4.562 ns, 141 groups from -0.225 to +0.506 ns (fast -0.109 to +0.177), 4 moved
+    slow clock nets: 3 repeaters, 9 driver copies
+    slow nets on the extracted wires: 1317, 508 drivers resized, 139 buffers inserted, 140 left
+    routed repair: 1912 cells new, resized or moved, 5298 nets to route again
+    fail slew/func/ss_100C_1v60: 277 pins over; worst u_pilot_tracker/u_product_tree/_5608_/B 0.8151 ns (at most 0.5)
+    fail hold/func/ff_n40C_1v95: -0.075622 ns (at least 0), u_eq_bank0/port1_read_data[2]$_DFF_P_/Q to u_eq_bank0/bypass_data[3]$_DFF_P_/SCD; 20 of 9473 endpoints miss
+    fail port_skew/func/ss_100C_1v60/clk: 0.61186 ns (at most 0.5), u_packet_decoder/g_buffer[5].buffer_byte[2]$_DFF_P_/CLK at 3.947, mean 4.558
+
+==========================================  ====================  ====================
+Figure (sign-off, extracted)                route-6               last trial
+==========================================  ====================  ====================
+pins over the 0.5 ns slew limit at ss       359 (worst 0.719 ns)  277 (worst 0.815 ns)
+hold at ff                                  met (+0.037 ns)       20 endpoints, -0.076 ns
+port registers from the mean (limit 0.5)    0.505 ns              0.612 ns
+==========================================  ====================  ====================
+
+The slew misses fell by a quarter, but hold and the port window broke. The clock-net copies and repeaters came after
+hold repair and moved clock arrivals, which is the likely cause of both new misses, although neither path was traced.
+The worst slew moved to a product-tree net, most likely one of the short nets that the trial left out of repair. The
+flow was returned to ``route-6``'s routed repair (commit c570023), because its clean result is known. The next attempt
+should keep the clock tree as routed, size signal drivers from the extracted slews before hold repair, and repair
+short nets too.

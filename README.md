@@ -10,55 +10,57 @@ It is one flat sky130hd block at 80 MHz in the ss corner (1.60 V, 100 C) with ni
 ![Routed layout](runs/routed.png)
 
 The design is **not signed off**. The RTL is frozen as of commit 7bafa21 (`doc/plan.rst`, RTL freeze). The latest
-whole run is `route-4` (`runs/route-4.rst`): `make signoff` from a clean checkout of commit 892fb8c, with `build/`
+whole run is `route-7` (`runs/route-7.rst`): `make signoff` from a clean checkout of commit c570023, with `build/`
 empty, built the frozen database, the GDS and the hand-off views, and `signoff run` gave SIGNOFF OPEN with 27 checks
-passed, among them slack in both modes at all three corners, DRC, LVS, antenna, routing, IR, equivalence and the gate
-level bench. Two classes are open and stand in `signoff/pending`: electrical (slew on shared write buses with antenna
-diodes) and clocks (clock-pin slew behind one overloaded tree buffer). Our own checks passed on the same database.
-Its figures are recorded in `runs/signoff.csv`.
+passed, among them slack in both modes at all three corners, clock-pin slew, DRC, LVS, antenna, routing, IR,
+equivalence and the gate-level bench. Two classes are open and stand in `signoff/pending`: electrical (359 pins over
+the slew limit at ss) and clocks (one of 584 port registers 5 ps outside the 0.5 ns window). Our own checks passed on
+the same database. Its figures are recorded in `runs/signoff.csv`.
 
-The flow has changed since `route-4` to close those two classes: tie-driven buffers are removed, long signal and clock
-wires are repeated after placement and after the clock tree, slow clock nets are split again, and late port groups
-move onto copies of the buffer above them. Two clean runs of the changed flow (`route-5`, `route-6`) reached detailed
-routing with no global-route overflow and no routing violation, and stopped in the routed repair
-(`runs/route-5.rst`, `runs/route-6.rst`). The restart of `route-5` from the routed repair stopped again, because the
-resizer could not build a net's tree from the global routes (RSZ-0074). No sign-off figure of the changed flow exists
-yet, so `make signoff` on the current commit fails in the routed repair, and the table below is still `route-4`'s.
-Release 1.0 is not declared.
+The ECO ran on the same frozen database (`eco-4`, `runs/eco-4.rst`; the database was built byte for byte alike in
+`route-6`'s build of the same flow). It meets both ECO figures (no banned cell, 1.93% counted changes) and passes
+slack, frozen, DRC and LVS on the updated kit, with electrical and clocks open. The ECO stage of `route-7` itself had
+not finished when these figures were recorded.
 
 ## Targets and results
 
-Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-4` is the clean build of
-commit 892fb8c.
+Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-7` is the clean build of
+commit c570023, and `eco-4` the ECO on its frozen database.
 
-| Target | Result | Run |
+| Target | Frozen (`route-7`) | ECO (`eco-4`) |
 |---|---|---|
-| 4 bins a cycle | 4.000 (`FIGURE bins_per_cycle`) | signoff bench, workload run, `route-4` |
-| bins in to out in exactly 7 cycles | 7 for every beat of every run | signoff bench, `route-4` |
-| pass-through in exactly 2 cycles | 2 in every cycle of every run | signoff bench, `route-4` |
-| update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | signoff bench, deadline run, `route-4` |
-| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +1.259 ns (func), +8.12 ns (shift) | `route-4` |
-| setup slack of at least 0.25 ns at ss for the ECO | +1.259 ns | `route-4` |
-| hold 50 ps at ss and ff, both modes | +0.262 ns at ss, +0.057 ns at ff | `route-4` |
-| hold of at least 0.03 ns at ff for the ECO | +0.057 ns | `route-4` |
-| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | 0.414 ns at worst: within sign-off's 500 ps, the plan's 300 ps missed | `route-4` |
-| clock-pin slew at typical within 150 ps | missed: 639 ps, 122 of 4,295 pins over | `route-4` |
-| slew and capacitance limits | missed: 732 pins over 0.5 ns at ss (worst 1.712 ns); every SRAM pin within its limit; no capacitance miss | `route-4` |
-| static IR drop within 3% per rail | 0.75% (13.4 mV), fed at the met5 strap ends | `route-4` |
-| hold buffers under 8% of cell area | 1.77% | `make hold-share` on `route-4` |
-| no dlygate or dlymetal cell in the frozen database | none; 93 banned logic cells, all in the replacement table | `make banned-cells` on `route-4` |
-| ECO: no banned cell, changes under 4% | 0 banned cells, 301 counted changes of 68,134 (0.44%), hold buffers 1.77%; slack, antenna, DRC, LVS and frozen pass on the updated kit; electrical and clocks open as in the frozen design | `eco-3` (`runs/eco-3.rst`), on `route-4` |
-| about 38,000 cells | 56,807 after synthesis, 68,125 placed after routing | `route-4` |
-| 46% starting utilization, 1.2 to 1 | 46.1% at the floorplan, 2,663.86 x 2,216.80 um core (1.202 to 1), die 6,111,979 um2 (goal at most 6,116,000) | `route-4`, `doc/plan.rst` |
-| DRC and LVS clean | 0 DRC violations, LVS matched | `route-4` |
-| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | signoff coverage, `route-4` |
-| mutants 85% (all), 70% (control) | 100%, 95% | signoff mutants, `route-4` |
-| 16 scan chains, every flop scanned | 4,295 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist | `make scan-shift` on `route-4` |
-| no control output unknown after reset | none in 40 us of Icarus four-state simulation, 2,053 beats at unity | `make reset-xcheck`, `route-4` |
+| 4 bins a cycle | 4.000 (`FIGURE bins_per_cycle`, signoff bench, workload run) | 4.000 |
+| bins in to out in exactly 7 cycles | 7 for every beat of every run | 7 |
+| pass-through in exactly 2 cycles | 2 in every cycle of every run | 2 |
+| update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | 51 |
+| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +1.390 ns (func), +8.057 ns (shift) | +0.905 ns (func) |
+| setup slack of at least 0.25 ns at ss for the ECO | +1.390 ns | |
+| hold 50 ps at ss and ff, both modes | +0.336 ns at ss, +0.037 ns at ff | +0.348 ns at ss, +0.041 ns at ff |
+| hold of at least 0.03 ns at ff for the ECO | +0.037 ns | |
+| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 0.505 ns, 1 of 584 over sign-off's 500 ps | 0.439 ns: within 500 ps, the plan's 300 ps missed |
+| clock-pin slew at typical within 150 ps | 147 ps | missed: 160 ps, 1 of 4,295 pins over |
+| slew and capacitance limits | missed: 359 pins over 0.5 ns at ss (worst 0.719 ns); no capacitance miss | missed: 482 pins at ss (worst 0.987 ns), 4 at tt; no capacitance miss |
+| static IR drop within 3% per rail | 0.76% (13.7 mV), fed at the met5 strap ends | 0.77% (13.8 mV) |
+| hold buffers under 8% of cell area | 2.26% (`make hold-share`) | 2.23% |
+| no dlygate or dlymetal cell in the frozen database | none; 93 banned logic cells, all in the replacement table (`make banned-cells`) | |
+| ECO: no banned cell, changes under 4% | | 0 banned cells, 1,329 counted changes of 68,964 (1.93%) (`make eco-changes`) |
+| about 38,000 cells | 56,807 after synthesis, 68,955 placed after routing | 69,448 placed |
+| 46% starting utilization, 1.2 to 1 | 46.1% at the floorplan, 2,663.86 x 2,216.80 um core (1.202 to 1), die 6,111,979 um2 (goal at most 6,116,000) | outline unchanged |
+| DRC and LVS clean | 0 DRC violations, LVS matched | the same |
+| coverage 90% of lines and branches | 99.7% of lines, 100% of branches | |
+| mutants 85% (all), 70% (control) | 100%, 95% | |
+| 16 scan chains, every flop scanned | 4,295 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist (`make scan-shift`) | |
+| no control output unknown after reset | none in 40 us of Icarus four-state simulation, 2,053 beats at unity (`make reset-xcheck`) | |
 
 The SRAMs have a typical Liberty only, so every figure that rests on their timing or power is an estimate (derated
-10%). Power on the workload is 130.9 mW, 91.2 mW of it in the macros and 16.1 mW in the clock tree (`route-4`, an
-estimate).
+10%). Power on the workload is 134.4 mW, 91.2 mW of it in the macros and 18.5 mW in the clock tree (`route-7`, an
+estimate), and 135.7 mW after the ECO (`eco-4`, an estimate).
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README, with the flow of c570023 unchanged. It is **not signed off**:
+electrical and clocks are open in both sets, as listed in `signoff/pending` and below. The frozen and ECO hand-off
+views are built by `make views` and `make eco-views` (`doc/integration.rst`).
 
 ## Layout of the repository
 
@@ -109,21 +111,24 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Open items
 
-- Slew: 732 pins over the limit at ss. The SRAM pins now meet theirs, because read capture registers sit beside the
-  data pins and a pin buffer ends every long SRAM input net. The remaining misses are long shared write buses (for
-  example the tone history's write data, which also feeds the write-first bypass register) that still collect antenna
-  diodes after routing, which the routed repair does not drive within the limit (`runs/route-4.rst`).
-- Clock-pin slew at tt: 122 pins over 150 ps, 106 of them behind one tree buffer that the port balance loaded with
-  129 sinks when it hung late groups one level up. The port-register window is met at 0.414 ns, not the plan's 300 ps.
+- Slew: 359 pins on 109 nets over the limit at ss in the frozen design, 482 after the ECO. Of those 109 nets, 105 were
+  already over 0.45 ns on the extracted wires before the routed repair, which works on global-route estimates. These
+  read far less coupling capacitance than the extraction on long nets (255 fF extracted against about 90 fF estimated
+  on one 526 um repeater net), so repair leaves them (`runs/route-6.rst`). Trials that size drivers from the
+  extracted slews cut the misses to 277 but broke hold and the port window (`runs/route-6a.rst`).
+- Port window: one register, `u_lane1/out_q[5]`, sits 0.505 ns from the mean behind a second leaf buffer, because
+  the balance judges a clock gate's group by its mean. The plan's 300 ps is missed in both sets.
+- Clock-pin slew at tt after the ECO: one pin at 160 ps with the updated kit's wire capacitance.
+- The routed repair leaves nets unrepaired where the resizer cannot build a tree from the global routes (RSZ-0074).
+  Any netlist change before global routing in the routed repair made this happen on many short nets that the change
+  did not touch, and its cause is not known (`runs/route-6a.rst`).
 - Port registers are placed by the global placer. Held at the core edge they made global routing overflow at the top
   of the corridor and at the east end of the band (`runs/route-4b.rst`), so the pass-through's stages do not sit at
   the north and south edges as the plan says.
-- The routed repair no longer repeats long wires or the nets near the slew limit: on the routed design the resizer
-  could not build their trees from the global routes, and on placement estimates the incremental router did not
-  finish rerouting them (`runs/route-5.rst`). Those nets are repeated at placement and in the ECO only.
-- The ECO on `route-4` (`eco-3`) meets both ECO figures and passes slack and antenna on the updated kit, with
-  electrical and clocks open as in the frozen design. No single `make signoff` builds both databases yet, and release
-  1.0 is not declared.
+- The routed repair does not repeat long wires or the nets near the slew limit (`runs/route-5.rst`). Those nets are
+  repeated at placement and in the ECO only.
+- The ECO figures come from the frozen database of `route-6`'s build, which has the same checksum as `route-7`'s; no
+  single `make signoff` has yet finished both sets.
 - Metal density fill is not inserted; the core has filler cells only. Sign-off's DRC notes that density was not
   checked.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
