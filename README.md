@@ -58,9 +58,10 @@ estimate), and 135.7 mW after the ECO (`eco-4`, an estimate).
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, with the flow of c570023 unchanged. It is **not signed off**:
-electrical and clocks are open in both sets, as listed in `signoff/pending` and below. The frozen and ECO hand-off
-views are built by `make views` and `make eco-views` (`doc/integration.rst`).
+Release 1.0 is the commit tagged `v1.0`. Its RTL and flow are those of commit c570023, which `route-7` built from a
+clean checkout, and the commits after it change records, documents and the pending list only. It is **not signed
+off**: electrical and clocks are open in both sets, as listed in `signoff/pending` and below. The frozen and ECO
+hand-off views are built by `make views` and `make eco-views` (`doc/integration.rst`).
 
 ## Layout of the repository
 
