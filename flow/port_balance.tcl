@@ -5,16 +5,19 @@
 # leaf net, is moved towards the mean: an early group gets clock buffers in front of it, and a late group moves one
 # level up the tree. The SRAM clock pins are not touched here (flow/sram_clocks.tcl).
 source /opt/signoff/sdc.tcl
-global port_balance_inserted port_balance_late port_balance_copied
+global port_balance_inserted port_balance_late port_balance_copied port_balance_raised
 set block [ord::get_db_block]
 # The routed repair runs one round on the extracted wires, with a wider window (port_balance_* set by the caller).
-global port_balance_window port_balance_rounds port_balance_estimate
+global port_balance_window port_balance_rounds port_balance_estimate port_balance_by_leaf port_balance_reuse
 if {![info exists port_balance_window]} { set port_balance_window 0.12e-9 }
+if {![info exists port_balance_by_leaf]} { set port_balance_by_leaf 0 }
+if {![info exists port_balance_reuse]} { set port_balance_reuse 0 }
 if {![info exists port_balance_rounds]} { set port_balance_rounds 8 }
 if {![info exists port_balance_estimate]} { set port_balance_estimate 1 }
 if {![info exists port_balance_inserted]} { set port_balance_inserted 0 }
 if {![info exists port_balance_late]} { set port_balance_late 0 }
 if {![info exists port_balance_copied]} { set port_balance_copied 0 }
+if {![info exists port_balance_raised]} { set port_balance_raised 0 }
 set balance_window $port_balance_window
 
 set port_cells {}
@@ -63,7 +66,7 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
   dict for {pin corners} $latencies {
     set iterm [sta::sta_to_db_pin $pin]
     if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
-    set gate [clock_gate_above $iterm]
+    set gate [expr {$port_balance_by_leaf ? "" : [clock_gate_above $iterm]}]
     set key [expr {$gate ne "" ? [list gate [$gate getName]] : [list leaf [[$iterm getNet] getName]]}]
     dict lappend groups $key [list $iterm [dict get $corners slow] [dict get $corners fast]]
   }
@@ -121,6 +124,29 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     set buffer [$driver getInst]
     set upper_net [[$buffer findITerm A] getNet]
     if {[llength [$upper_net getBTerms]]} continue
+    if {$port_balance_reuse} {
+      # The routed repair creates and removes no cell here, because the global router keeps the pins of removed
+      # cells and crashed on them in antenna repair. A leaf buffer that drives only the group moves up one level
+      # itself, at least a clkbuf_8, halfway between the buffer above and the group. Other groups are left.
+      set upper_driver [$upper_net getFirstOutput]
+      if {[llength [$net getITerms]] != [llength $targets] + 1 || $upper_driver eq "NULL"
+          || ![regexp {clkbuf|_buf_} [[[$upper_driver getInst] getMaster] getName]]} {
+        puts "port balance: [$net getName] left, its buffer drives other pins"
+        continue
+      }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[[$upper_driver getInst] findITerm A] getNet]
+      if {[regexp {clkbuf_[124]$} [[$buffer getMaster] getName]]} {
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+      }
+      lassign [[$upper_driver getInst] getLocation] upper_x upper_y
+      lassign [group_location $targets] group_x group_y
+      set units [$block getDbUnitsPerMicron]
+      $buffer setLocation [expr {round(($upper_x + $group_x * $units) / 2.0)}] [expr {round(($upper_y + $group_y * $units) / 2.0)}]
+      incr port_balance_raised
+      incr moved
+      continue
+    }
     if {[string match *port_balance_* [$buffer getName]]} {
       set new_net $upper_net
     } else {
@@ -164,4 +190,5 @@ for {set round 1} {$round <= $port_balance_rounds} {incr round} {
     [expr {[tcl::mathfunc::min {*}$fast_offsets] * 1e9}] [expr {[tcl::mathfunc::max {*}$fast_offsets] * 1e9}] $moved]
   if {!$moved} break
 }
-puts "port balance: $port_balance_inserted buffers inserted, $port_balance_copied buffers copied for late groups"
+puts "port balance: $port_balance_inserted buffers inserted, $port_balance_copied buffers copied for late groups,\
+  $port_balance_raised leaf buffers moved up"

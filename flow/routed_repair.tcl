@@ -90,19 +90,72 @@ dict for {name worst} $leaf_slew {
 }
 puts "clock leaf drivers resized: $resized_clock_drivers"
 
-# PORT REGISTERS
-# Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
-# The extracted wires can shift a group that the tree stage left in its window, so one more round of the same
-# balance runs here, on the extracted wires, for groups more than 0.3 ns away.
-set ::port_balance_window 0.3e-9
-set ::port_balance_rounds 1
-set ::port_balance_estimate 0
-source [file join [file dirname [info script]] port_balance.tcl]
+# NETS NEAR THE SLEW LIMIT ON THE EXTRACTED WIRES
+source [file join [file dirname [info script]] slew_nets.tcl]
+set clock_nets [dict create]
+set queue [lmap port {clk pkt_clk} {[$block findBTerm $port] getNet}]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $clock_nets [$net getName]]} continue
+  dict set clock_nets [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv|dlclkp|__buf_|__inv_} [[$inst getMaster] getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+}
+
+# The worst slew at a load of each of these nets, and its driver, as the extraction gives them
+set slow_worst [dict create]
+dict for {name flag} $::long_wire_extra {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} continue
+    set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+  dict set slow_worst $name [list $worst $master]
+}
+
+# Macro outlines with a 10 um margin, where global routing has no capacity for a new cell's pins
+set units [$block getDbUnitsPerMicron]
+set ::macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set margin [expr {10 * $units}]
+    lappend ::macro_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+
+# A new cell that stands on a macro or its margin is moved to the nearest side, and legalization places it later.
+proc move_off_macros {cells_before} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach box $::macro_boxes {
+      lassign $box x_min y_min x_max y_max
+      if {$x < $x_min || $x > $x_max || $y < $y_min || $y > $y_max} continue
+      set sides [list [list [expr {$x - $x_min}] $x_min $y] [list [expr {$x_max - $x}] $x_max $y] \
+        [list [expr {$y - $y_min}] $x $y_min] [list [expr {$y_max - $y}] $x $y_max]]
+      $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
+      incr moved
+      break
+    }
+  }
+  puts "new cells moved off macros: $moved"
+}
 
 # GLOBAL ROUTES
 # The resizer builds its buffer trees from global routes, which a routed database doesn't keep, so they are made
-# again, with the layer adjustments of the route stage. They come after the balance, because a late group's copy
-# adds a net that the incremental router has no route for at the estimate (EST-0005).
+# again, with the layer adjustments of the route stage. Nothing in the netlist changes before them.
 source [file join [file dirname [info script]] route_setup.tcl]
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_routed_repair_start.rpt
 global_route -start_incremental
@@ -117,6 +170,35 @@ estimate_parasitics -global_routing
 # then crashed. On the placement estimate they changed about 2,500 nets, and the incremental router did not finish
 # routing them in 20 minutes.
 
+# SLEW REPAIR AROUND NETS WITHOUT A TREE
+# In trials that changed the netlist before global routing, the resizer could not build a tree from the global
+# routes on many short nets (RSZ-0074, found route to 1 pins, expected 2), and the error stopped repair for the whole
+# design. Nothing changes before global routing now. Should a net still fail, it is left out by dont_touch, written
+# to the log, and repair starts again. The resizer checks a net before it changes anything on it.
+proc repair_slew {} {
+  set block [ord::get_db_block]
+  set short_nets {}
+  set left_out {}
+  while {[llength $left_out] < 50} {
+    utl::teeStringBegin
+    set failed [catch {repair_design -slew_margin 10 -cap_margin 10} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074\][^\n]* and net '([^']+)'} $output -> name]} {
+      error $message
+    }
+    puts "slew repair: net $name left out, no tree on its global routes"
+    lappend left_out [sta::find_net $name]
+    set_dont_touch [lindex $left_out end]
+  }
+  if {[llength $left_out]} { unset_dont_touch $left_out }
+  if {$failed} {
+    error "slew repair failed after leaving out 50 nets"
+  }
+}
+
 # HOLD, SLEW AND CAPACITANCE
 # The route stage repairs slew before hold, so the nets of its hold buffers were never checked for slew. Here slew
 # is repaired after hold as well. Most of the misses that sign-off reads on the extracted wires lie within 10% of the
@@ -126,10 +208,93 @@ estimate_parasitics -global_routing
 # met5, for a buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use {sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdlybuf4s*}
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew
+
+# SLOW NETS ON THE EXTRACTED WIRES
+# The global-route estimate reads far less capacitance than the extraction on long nets, most of it coupling (255 fF
+# extracted against about 90 fF estimated on one 526 um repeater net), so route-6's repair left 109 signal nets over
+# the limit, and the extraction had put 105 of them over 0.45 ns before repair. After the first slew repair, their
+# drivers are sized from the extracted slews, for 0.4 ns with slew taken as inverse to drive strength, unless repair
+# sized them further. Hold repair follows, so it sees the new sizes. A driver that repair replaced by another
+# function, a driver at the largest size of its family, clock nets and nets driven by a port or a macro are left.
+set slow_target 0.4
+set slow_sizes {1 2 3 4 6 8 12 16}
+set slow_resized 0
+set slow_left {}
+foreach name [lsort [dict keys $::long_wire_extra]] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+    lappend slow_left $name
+    continue
+  }
+  if {[dict exists $clock_nets $name]} {
+    lappend slow_left $name
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads $iterm
+    }
+  }
+  lassign [dict get $slow_worst $name] worst extracted_master
+  if {![regexp {^(.*)_(\d+)$} $extracted_master -> family size] || ![llength $loads]
+      || ![string match ${family}_* [[$driver_inst getMaster] getName]]} {
+    lappend slow_left $name
+    continue
+  }
+  set need [expr {$size * $worst / $slow_target}]
+  set larger {}
+  foreach candidate $slow_sizes {
+    if {$candidate > $size && [$db findMaster ${family}_$candidate] ne "NULL"} {
+      lappend larger $candidate
+    }
+  }
+  if {[llength $larger]} {
+    set chosen [lindex $larger end]
+    foreach candidate $larger {
+      if {$candidate >= $need} {
+        set chosen $candidate
+        break
+      }
+    }
+    regexp {_(\d+)$} [[$driver_inst getMaster] getName] -> repaired_size
+    if {$repaired_size < $chosen} {
+      $driver_inst swapMaster [$db findMaster ${family}_$chosen]
+      incr slow_resized
+    }
+    continue
+  }
+  lappend slow_left $name
+}
+puts "slow nets on the extracted wires: [dict size $::long_wire_extra], $slow_resized drivers resized,\
+  [llength $slow_left] left: [join $slow_left {, }]"
+
+
 repair_timing -hold -hold_margin 0.1
-repair_design -slew_margin 10 -cap_margin 10
+repair_slew
 repair_timing -hold -hold_margin 0.1
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 0.5 ns of the mean arrival of all registers, at every corner.
+# Routing can shift a group that the tree stage left in its window, so one more round of the same balance runs here,
+# on the global-route estimate, for groups more than 0.3 ns away. Its groups are leaf nets, because sign-off judges
+# each register, and in route-6 one register of a gate's group sat 0.505 ns late behind a second leaf buffer while
+# the group's mean was within 0.25 ns. It runs after repair, because its copies, made before global routing in two
+# trials, left the resizer without trees for many short nets that they did not touch (RSZ-0074). Clock nets over the
+# slew limit are not split here: copies and repeaters made after hold repair broke hold and the window in a trial.
+set ::port_balance_window 0.3e-9
+set ::port_balance_by_leaf 1
+set ::port_balance_reuse 1
+set ::port_balance_rounds 1
+set ::port_balance_estimate 0
+source [file join [file dirname [info script]] port_balance.tcl]
+move_off_macros $cells_before
+
+# NEW CELLS OFF THE MACROS
+move_off_macros $cells_before
 
 # LEGALIZATION
 # Cells that repair left alone are locked, so that only new and resized cells move.

@@ -22,6 +22,13 @@ The ECO ran on the same frozen database (`eco-4`, `runs/eco-4.rst`; the database
 slack, frozen, DRC and LVS on the updated kit, with electrical and clocks open. The ECO stage of `route-7` itself had
 not finished when these figures were recorded.
 
+After release 1.0 the routed repair was changed to size signal drivers from the extracted slews before hold repair
+and to move a late port register's leaf buffer up one level. A trial on the same routed database (`route-6b`,
+`runs/route-6b.rst`) closed the clocks class (port registers within 0.315 ns of the mean, clock-pin slew 143 ps) and
+cut the slew misses to 196 pins, with setup at +1.469 ns and hold at +0.031 ns at ff. No clean `make signoff` of this
+flow exists yet. Its sign-off would read FAIL on the pending row for clocks, which then has nothing under it and
+must be removed, and the table below stays `route-7`'s until that run.
+
 ## Targets and results
 
 Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-7` is the clean build of
@@ -118,7 +125,8 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
   on one 526 um repeater net), so repair leaves them (`runs/route-6.rst`). Trials that size drivers from the
   extracted slews cut the misses to 277 but broke hold and the port window (`runs/route-6a.rst`).
 - Port window: one register, `u_lane1/out_q[5]`, sits 0.505 ns from the mean behind a second leaf buffer, because
-  the balance judges a clock gate's group by its mean. The plan's 300 ps is missed in both sets.
+  the balance judged a clock gate's group by its mean. The plan's 300 ps is missed in both sets. The committed
+  routed repair judges each leaf and reached 0.315 ns in the `route-6b` trial.
 - Clock-pin slew at tt after the ECO: one pin at 160 ps with the updated kit's wire capacitance.
 - The routed repair leaves nets unrepaired where the resizer cannot build a tree from the global routes (RSZ-0074).
   Any netlist change before global routing in the routed repair made this happen on many short nets that the change
