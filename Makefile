@@ -88,7 +88,7 @@ global-place: $(RESULTS)/3_3_place_gp.odb
 
 # PLACEMENT
 PLACE_INPUTS = $(STAMPS)/global_place.hash flow/tie_padding.tcl flow/resize.tcl flow/tie_buffers.tcl flow/sram_pin_buffers.tcl \
-  flow/long_wires.tcl
+  flow/long_wires.tcl flow/clock_nets.tcl
 
 $(STAMPS)/place.hash: $(RESULTS)/3_3_place_gp.odb FORCE
 	$(call write_hash,$(PLACE_INPUTS))
@@ -126,7 +126,7 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
 route: $(RESULTS)/5_2_route.odb
 
 # Repair on the routed design runs as the flow's filler step, whose hook reads the wires, repairs and routes again.
-REPAIR_INPUTS = $(STAMPS)/route.hash flow/routed_repair.tcl flow/port_balance.tcl flow/slew_nets.tcl
+REPAIR_INPUTS = $(STAMPS)/route.hash flow/routed_repair.tcl flow/port_balance.tcl flow/slew_nets.tcl flow/clock_nets.tcl
 
 $(STAMPS)/repair.hash: $(RESULTS)/5_2_route.odb FORCE
 	$(call write_hash,$(REPAIR_INPUTS))

@@ -13,21 +13,9 @@ if {![info exists long_wire_extra]} { set long_wire_extra {} }
 if {![info exists long_wire_margin]} { set long_wire_margin 20 }
 if {![info exists long_wire_only_extra]} { set long_wire_only_extra 0 }
 
-# Clock network, walked from the clock ports
-set clock_nets [dict create]
-set queue [lmap port {clk pkt_clk} {[$long_block findBTerm $port] getNet}]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv|dlclkp|__buf_|__inv_} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-}
+# Clock network
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_nets [clock_net_names $long_block]
 
 set long_nets {}
 foreach net [$long_block getNets] {

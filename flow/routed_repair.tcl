@@ -92,20 +92,8 @@ puts "clock leaf drivers resized: $resized_clock_drivers"
 
 # NETS NEAR THE SLEW LIMIT ON THE EXTRACTED WIRES
 source [file join [file dirname [info script]] slew_nets.tcl]
-set clock_nets [dict create]
-set queue [lmap port {clk pkt_clk} {[$block findBTerm $port] getNet}]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  if {[dict exists $clock_nets [$net getName]]} continue
-  dict set clock_nets [$net getName] 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {clkbuf|clkinv|dlclkp|__buf_|__inv_} [[$inst getMaster] getName]]} continue
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-    }
-  }
-}
+source [file join [file dirname [info script]] clock_nets.tcl]
+set clock_nets [clock_net_names $block]
 
 # The worst slew at a load of each of these nets, and its driver, as the extraction gives them
 set slow_worst [dict create]
