@@ -2,7 +2,9 @@ Routed repair sized from the extracted slews (trial on route-6's database)
 ==========================================================================
 
 A trial of the routed repair that ``route-6a`` proposed, on ``route-6``'s routed database in the side build, with
-the script that is now committed in ``flow/routed_repair.tcl`` and ``flow/port_balance.tcl``. It ran at 4 threads,
+the script of ``flow/routed_repair.tcl`` and ``flow/port_balance.tcl`` as committed in 4a164a9. The committed files
+differ from the trial's only in comments, log text and an unused procedure taken out, and the clock-net walk has
+since moved into ``flow/clock_nets.tcl`` (the same 1,038 nets on ``route-6``'s database). It ran at 4 threads,
 not the 8 of ``make``, so a clean run of the committed flow will route differently in detail. It differs from the
 last trial of ``route-6a`` in three ways:
 
