@@ -72,7 +72,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # GLOBAL PLACEMENT
-GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/placement.mk flow/connect_supplies.tcl flow/interface_registers.tcl flow/interface_release.tcl \
+GLOBAL_PLACE_INPUTS = $(STAMPS)/floorplan.hash flow/layer_rc.tcl flow/placement.mk flow/connect_supplies.tcl flow/interface_registers.tcl flow/interface_release.tcl \
   $(wildcard flow/scan_stitch.tcl)
 
 $(STAMPS)/global_place.hash: $(RESULTS)/2_floorplan.odb FORCE

@@ -23,7 +23,7 @@ STDCELL_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_
 KIT_UPDATE_INPUTS = scripts/kit_update scripts/replacement_table.tcl \
   $(addprefix $(STDCELL_LIBERTY),ss_100C_1v60.lib tt_025C_1v80.lib ff_n40C_1v95.lib) \
   $(wildcard $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.*.calibre) \
-  $(addprefix $(FLOW_HOME)/platforms/sky130hd/,config.mk setRC.tcl rcx_patterns.rules)
+  flow/layer_rc.tcl $(addprefix $(FLOW_HOME)/platforms/sky130hd/,config.mk rcx_patterns.rules)
 
 $(ECO_STAMPS)/kit_update.hash: FORCE
 	$(call eco_hash,$(KIT_UPDATE_INPUTS))
@@ -59,7 +59,7 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
   LIB_FILES="$(KIT_UPDATE)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib $(addsuffix .lib,$(ECO_SRAM_LIBS))" \
   SLOW_LIB_FILES="$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(addsuffix _slow.lib,$(ECO_SRAM_LIBS))" \
   FAST_LIB_FILES="$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(addsuffix _fast.lib,$(ECO_SRAM_LIBS))" \
-  LAYER_PARASITICS_FILE=$(KIT_UPDATE)/setRC.tcl RCX_RULES=$(KIT_UPDATE)/rules/rcx_patterns.rules \
+  LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl RCX_RULES=$(KIT_UPDATE)/rules/rcx_patterns.rules \
   DONT_USE_CELLS="$$(tr "\n" " " < $(KIT_UPDATE)/dont_use.txt)"
 ECO_INPUTS = $(ECO_STAMPS)/kit_update.hash flow/eco.tcl flow/slew_nets.tcl flow/long_wires.tcl flow/clock_nets.tcl scripts/replacement_pins.tcl flow/extract.tcl flow/route_setup.tcl flow/tie_padding.tcl \
   $(ECO_FROZEN) $(ECO_FROZEN_SDC)

@@ -16,7 +16,7 @@ foreach lib $::env(LIB_FILES) {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # CONSTRAINTS
 # Any warning or error while reading counts, so that a constraint whose object list matches nothing

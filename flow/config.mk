@@ -38,6 +38,10 @@ export FAST_LIB_FILES = $(STDCELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib \
 
 # RUN CONTROL
 export NUM_CORES ?= 8
+
+# ESTIMATES
+# The layer RC of every estimate before extraction, fitted to the extraction of each corner (flow/layer_rc.tcl).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)layer_rc.tcl
 export OR_SEED = 7
 
 # FLOORPLAN

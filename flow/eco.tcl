@@ -22,7 +22,7 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 }
 read_db $::env(ECO_START)
 read_sdc $::env(ECO_SDC)
-source $kit/setRC.tcl
+source $kit/layer_rc.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -4,7 +4,7 @@ foreach lib $::env(LIB_FILES) {
 }
 read_db $::env(DATABASE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 # CELLS AND AREA
