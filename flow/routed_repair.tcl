@@ -279,6 +279,46 @@ set ::port_balance_reuse 1
 set ::port_balance_rounds 1
 set ::port_balance_estimate 0
 source [file join [file dirname [info script]] port_balance.tcl]
+
+# LATE PORT REGISTERS ON SHARED LEAVES
+# The balance leaves a late group whose leaf buffer drives other pins as well. In route-9 one port register sat
+# 0.602 ns late on such a leaf, behind a slow clock net. A group of up to four port registers that is still more
+# than the window late moves onto the net above its leaf buffer, which takes that buffer's delay off its clock.
+set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set times [lmap corners [dict values $latencies] {dict get $corners slow}]
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set late_leaves [dict create]
+dict for {pin corners} $latencies {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![dict exists $port_cells [[$iterm getInst] getName]]} continue
+  dict lappend late_leaves [[$iterm getNet] getName] [list $iterm [dict get $corners slow]]
+}
+set shared_moved 0
+dict for {name members} $late_leaves {
+  set offset [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members] - $mean}]
+  if {$offset <= $::port_balance_window || [llength $members] > 4} continue
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {clkbuf|_buf_} [[[$driver getInst] getMaster] getName]]} continue
+  set upper_net [[[$driver getInst] findITerm A] getNet]
+  if {$upper_net eq "NULL" || [llength [$upper_net getBTerms]]} continue
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $upper_net
+  }
+  puts [format "port balance: %d registers of %s (%+.3f ns) moved onto %s" [llength $members] $name \
+    [expr {$offset * 1e9}] [$upper_net getName]]
+  incr shared_moved
+}
+puts "port balance: $shared_moved late groups on shared leaves moved up"
+
+# A register that the balance moved earlier launches its paths earlier, so hold is repaired once more after it.
+if {$::port_balance_raised || $shared_moved} {
+  if {[catch {repair_timing -hold -hold_margin 0.1} message]} {
+    puts "hold repair after the port balance failed: $message"
+  }
+}
 move_off_macros $cells_before
 
 # NEW CELLS OFF THE MACROS
@@ -354,11 +394,41 @@ detailed_route {*}$route_args
 write_db $::env(RESULTS_DIR)/5_3_repair_routed.odb
 
 # ANTENNAS
+# Up to three rounds of diode repair. In route-9 one net was left after the third round (531 against a ratio of
+# 400 on met1), so a net still over then loses its wires and is routed again, with one more round of repair, as in
+# the ECO.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds
+}
+proc antenna_net_names {report} {
+  check_antennas -report_file $report
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+set antenna_left [antenna_net_names $::env(REPORTS_DIR)/repair_antennas_left.log]
+if {[llength $antenna_left]} {
+  puts "antenna nets routed again: [join $antenna_left {, }]"
+  foreach name $antenna_left {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route {*}$route_args
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
 if {![design_is_routed]} {
