@@ -229,12 +229,8 @@ report_figures "after second level sizing, extracted"
 
 # SETUP AND HOLD
 # Setup is repaired 0.2 ns past its limit, because routing the touched nets again cost the worst path 0.117 ns in
-# the ECO's first run. Only buffers serve for hold. On route-9's database the first setup move stopped the resizer
-# with GRT-0703 (no segment of the frozen routes reaches a pin), so a failed setup repair is written to the log and
-# the ECO goes on; its slack is then the sign-off's to judge.
-if {[catch {repair_timing -setup -setup_margin 0.2 -sequence unbuffer,sizedown,sizeup,swap,buffer} message]} {
-  puts "setup repair stopped: $message"
-}
+# the ECO's first run. Only buffers serve for hold.
+repair_timing -setup -setup_margin 0.2 -sequence unbuffer,sizedown,sizeup,swap,buffer
 report_figures "after setup repair, extracted and estimated"
 repair_timing -hold -hold_margin 0.05
 report_figures "after hold repair, extracted and estimated"
