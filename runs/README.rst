@@ -37,7 +37,12 @@ route-6a               GDS, sign-off    +1.512      0         -0.076 ff  0      
 route-6b               GDS, sign-off    +1.469      0         +0.031 ff  0          0          550,349 um2
 route-7                GDS, sign-off    +1.390      0         +0.037 ff  0          0          548,431 um2
 eco-4                  ECO, sign-off    +0.905      0         +0.041 ff  not run    0          556,042 um2
+route-8                GDS, sign-off    +1.469      0         +0.031 ff  0          0          550,349 um2
+route-9                GDS, sign-off    +0.371      0         +0.040 ff  0          0          561,311 um2
+eco-5                  ECO, sign-off    +1.160      0         +0.052 ff  not run    0          556,529 um2
+route-9a               GDS, sign-off    +0.376      0         +0.039 ff  0          0          561,448 um2
+eco-6                  ECO, failed      see record  see rec.  see rec.   not run    see rec.   see record
 =====================  ===============  ==========  ========  =========  =========  =========  ===========
 
-Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``, ``route-2.rst``, ``route-3.rst``, ``eco-1.rst``, ``eco-2.rst``, ``place-4.rst``, ``cts-6.rst``, ``route-4a.rst``, ``route-4b.rst``, ``route-4.rst``, ``eco-3.rst``, ``route-5a.rst``, ``route-5.rst``, ``route-6.rst``, ``route-6a.rst``, ``route-6b.rst``, ``route-7.rst``, ``eco-4.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
-to fail. The picture ``placed.png`` is of place-3 and ``routed.png`` of route-7. ``signoff.csv`` is written by ``signoff run --record`` on route-7 and holds the figures that the check ``record`` compares against.
+Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``, ``route-2.rst``, ``route-3.rst``, ``eco-1.rst``, ``eco-2.rst``, ``place-4.rst``, ``cts-6.rst``, ``route-4a.rst``, ``route-4b.rst``, ``route-4.rst``, ``eco-3.rst``, ``route-5a.rst``, ``route-5.rst``, ``route-6.rst``, ``route-6a.rst``, ``route-6b.rst``, ``route-7.rst``, ``eco-4.rst``, ``route-8.rst``, ``route-9.rst``, ``eco-5.rst``, ``route-9a.rst``, ``eco-6.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
+to fail. The picture ``placed.png`` is of place-3 and ``routed.png`` of route-9. ``signoff.csv`` is written by ``signoff run --record`` on route-9 and its ECO build and holds the figures that the check ``record`` compares against.

@@ -9,25 +9,27 @@ It is one flat sky130hd block at 80 MHz in the ss corner (1.60 V, 100 C) with ni
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. The RTL is frozen as of commit 7bafa21 (`doc/plan.rst`, RTL freeze). The latest
-whole run is `route-7` (`runs/route-7.rst`): `make signoff` from a clean checkout of commit c570023, with `build/`
-empty, built the frozen database, the GDS and the hand-off views, and `signoff run` gave SIGNOFF OPEN with 27 checks
-passed, among them slack in both modes at all three corners, clock-pin slew, DRC, LVS, antenna, routing, IR,
-equivalence and the gate-level bench. Two classes are open and stand in `signoff/pending`: electrical (359 pins over
-the slew limit at ss) and clocks (one of 584 port registers 5 ps outside the 0.5 ns window). Our own checks passed on
-the same database. Its figures are recorded in `runs/signoff.csv`.
+The design is **not signed off**. The RTL is frozen as of commit 7bafa21 (`doc/plan.rst`, RTL freeze).
 
-The ECO ran on the same frozen database (`eco-4`, `runs/eco-4.rst`; the database was built byte for byte alike in
-`route-6`'s build of the same flow). It meets both ECO figures (no banned cell, 1.93% counted changes) and passes
-slack, frozen, DRC and LVS on the updated kit, with electrical and clocks open. The ECO stage of `route-7` itself had
-not finished when these figures were recorded.
+Latest runs (records in `runs/`):
 
-After release 1.0 the routed repair was changed to size signal drivers from the extracted slews before hold repair
-and to move a late port register's leaf buffer up one level. A trial on the same routed database (`route-6b`,
-`runs/route-6b.rst`) closed the clocks class (port registers within 0.315 ns of the mean, clock-pin slew 143 ps) and
-cut the slew misses to 196 pins, with setup at +1.469 ns and hold at +0.031 ns at ff. No clean `make signoff` of this
-flow exists yet. Its sign-off would read FAIL on the pending row for clocks, which then has nothing under it and
-must be removed, and the table below stays `route-7`'s until that run.
+- `route-8`: `make signoff` from a clean checkout of 41e7d58. SIGNOFF reads FAIL only on a stale pending row: clocks
+  has no miss (window 0.315 ns, clock-pin slew 143 ps), electrical is open with 196 pins over the slew limit at ss
+  (worst 0.710 ns). Its ECO (`eco-5`): 0 banned cells, 1.45% counted changes, slack and clocks pass, electrical open
+  (389 pins at ss, 4 at tt).
+- `route-9`: `make signoff` from a clean checkout of 66c931b, the first with the layer RC fitted to the extraction of
+  each corner (`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`). The platform's layer RC reads about the
+  fast corner; at ss met1 and met2 have 1.87 times its resistance. Slew misses fell to 83 pins on 13 nets, but one
+  antenna net (ratio 531.65 of 400) and one port register (0.602 ns from the mean) failed, and setup fell to
+  +0.371 ns. Both sit behind one clock-tree net routed round an SRAM (`runs/route-9.rst`).
+- `route-9a`: the routed repair of 7acd49b on `route-9`'s routed database (a trial in a side build, not a clean
+  run). Antenna and clocks pass; electrical is open with 80 pins at ss (worst 0.968 ns) and 3 at tt.
+- `eco-6`: the ECO on `route-9`'s database gave no valid database. Its setup repair stopped with GRT-0703 on the
+  frozen routes (`runs/eco-6.rst`). This is open, so HEAD's ECO cannot run on a frozen database with less than
+  0.2 ns of setup margin on the updated kit.
+
+No clean `make signoff` of HEAD (3e829d8) exists. The pending list carries `route-9a`'s and `eco-5`'s figures, and the
+targets table below is still `route-7`'s and `eco-4`'s (release 1.0).
 
 ## Targets and results
 
