@@ -114,7 +114,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash
 
 cts: $(RESULTS)/4_cts.odb
 
-ROUTE_INPUTS = $(STAMPS)/cts.hash flow/routing.mk flow/route_setup.tcl flow/antennas.tcl flow/tie_padding.tcl
+ROUTE_INPUTS = $(STAMPS)/cts.hash flow/routing.mk flow/route_setup.tcl flow/antennas.tcl flow/clock_detours.tcl \
+  flow/tie_padding.tcl
 
 $(STAMPS)/route.hash: $(RESULTS)/4_cts.odb FORCE
 	$(call write_hash,$(ROUTE_INPUTS))
