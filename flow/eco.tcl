@@ -229,8 +229,10 @@ report_figures "after second level sizing, extracted"
 
 # SETUP AND HOLD
 # Setup is repaired 0.2 ns past its limit, because routing the touched nets again cost the worst path 0.117 ns in
-# the ECO's first run. Only buffers serve for hold.
-repair_timing -setup -setup_margin 0.2 -sequence unbuffer,sizedown,sizeup,swap,buffer
+# the ECO's first run. Buffers are not removed. Removing one makes the global router join the routes of its two nets
+# at the buffer's pins, which the frozen routes need not reach, and on route-9's database the first such move stopped
+# the resizer (GRT-0703) and left a pin undriven. Only buffers serve for hold.
+repair_timing -setup -setup_margin 0.2 -sequence sizedown,sizeup,swap,buffer
 report_figures "after setup repair, extracted and estimated"
 repair_timing -hold -hold_margin 0.05
 report_figures "after hold repair, extracted and estimated"
