@@ -180,6 +180,13 @@ slow corner. The tree is now built in three steps.
 The spread of the other registers is left to timing repair, which costs hold buffers but no clock power. The root of
 the tree lies about 1.3 mm from the ``clk`` port, so a ``clkbuf_16`` at the port drives that wire.
 
+Clock wires are kept short in two places. After the tree, a group of sinks more than 800 um from its driver gets a
+``clkbuf_16`` 700 um along the way, and a net still slow on the placement estimate is split again at 400 um. These
+distances are Manhattan, so a net whose driver and sinks lie on two sides of an SRAM can be routed at twice its
+length, round the macro and past the pass-through corridor. After global routing, a clock net whose slew on its
+global route is over 0.40 ns at the slow corner therefore gets a ``clkbuf_16`` halfway along its guides, off the
+macros, for the sinks beyond that point.
+
 Case analysis holds ``scan_en`` and ``scan_mode`` constant in the functional constraints, so placement repair leaves
 their nets alone. After the tree each gets a buffer tree by location, one buffer for at most 24 loads, and from global
 routing on the flow releases both, so that repair sees every net that they reach and the shift paths get hold repair.
