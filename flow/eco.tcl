@@ -297,23 +297,10 @@ detailed_route {*}$route_args
 puts "detailed routing done ([elapsed])"
 
 # ANTENNAS
-# Rounds of diode repair run while they lower the count, three at most. A net that still violates then loses its
-# wires and is routed again with one more round of repair. Diodes alone cannot mend a long met4 run into an SRAM pin,
-# since the met4 side-area ratio tops out at 11,600 with any diode area. A violation left is counted and written to
-# the report, and sign-off judges it.
-proc antenna_nets {report} {
-  check_antennas -report_file $report
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      lappend names $name
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
-set antenna_left [antenna_nets $reports/eco_antennas_0.log]
+# Rounds of diode repair run while they lower the count, three at most. A violation left after the second routing
+# is counted and written to the report, and sign-off judges it.
+source [file join $flow_dir antenna_reroute.tcl]
+set antenna_left [antenna_net_names $reports/eco_antennas_0.log]
 set antenna_rounds 0
 while {[llength $antenna_left] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
@@ -321,25 +308,14 @@ while {[llength $antenna_left] > 0 && $antenna_rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   set antenna_before [llength $antenna_left]
-  set antenna_left [antenna_nets $reports/eco_antennas_$antenna_rounds.log]
+  set antenna_left [antenna_net_names $reports/eco_antennas_$antenna_rounds.log]
   if {[llength $antenna_left] >= $antenna_before} {
     break
   }
 }
 if {[llength $antenna_left] > 0} {
-  puts "antenna nets routed again: [join $antenna_left {, }]"
-  foreach name $antenna_left {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route {*}[lreplace $route_args end end 11]
-  if {[llength [antenna_nets $reports/eco_antennas_rerouted.log]] > 0} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-  set antenna_left [antenna_nets $reports/eco_antennas_rerouted.log]
+  set antenna_left [antenna_route_again $antenna_left [lreplace $route_args end end 11] $route_args \
+    $reports/eco_antennas_rerouted.log]
 }
 check_antennas -report_file $reports/eco_antennas.log
 puts "antenna nets left: [llength $antenna_left] [join $antenna_left {, }]"

@@ -395,40 +395,17 @@ write_db $::env(RESULTS_DIR)/5_3_repair_routed.odb
 
 # ANTENNAS
 # Up to three rounds of diode repair. In route-9 one net was left after the third round (531 against a ratio of
-# 400 on met1), so a net still over then loses its wires and is routed again, with one more round of repair, as in
-# the ECO.
+# 400 on met1), so a net still over is then routed again, as in the ECO.
 set antenna_rounds 0
 while {[check_antennas] && $antenna_rounds < 3} {
   repair_antennas
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-proc antenna_net_names {report} {
-  check_antennas -report_file $report
-  set names {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^Net: (\S+)} $line -> name]} {
-      lappend names $name
-    }
-  }
-  close $file
-  return [lsort -unique $names]
-}
+source [file join [file dirname [info script]] antenna_reroute.tcl]
 set antenna_left [antenna_net_names $::env(REPORTS_DIR)/repair_antennas_left.log]
 if {[llength $antenna_left]} {
-  puts "antenna nets routed again: [join $antenna_left {, }]"
-  foreach name $antenna_left {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route {*}$route_args
-  if {[check_antennas]} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
+  antenna_route_again $antenna_left $route_args $route_args $::env(REPORTS_DIR)/repair_antennas_rerouted.log
 }
 check_antennas -report_file $::env(REPORTS_DIR)/repair_antennas.log
 if {![design_is_routed]} {
