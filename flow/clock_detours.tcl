@@ -1,12 +1,15 @@
 # CLOCK DETOURS
 # The tree stage measures clock wires by Manhattan distance, but the global router takes a clock net whose driver
-# and sinks lie on two sides of an SRAM round the macro by the nearest free vertical tracks. West of the upper banks
-# those lie beyond the pass-through corridor, and one such net ran 1.63 kohm and 0.97 ns of slew at the slow corner
-# after extraction. Every clock net whose slew on its global route is over 0.40 ns at the slow corner gets a clock
-# buffer halfway along its guides, off the macros, for the sinks beyond that point. Two rounds at most.
+# and sinks lie on two sides of an SRAM round the macro by the nearest free tracks. West of the upper banks those lie
+# beyond the pass-through corridor, and one such net ran 1.63 kohm and 0.97 ns of slew at the slow corner after
+# extraction. Other clock nets are slow because of their load, since a clkbuf_16 at the slow corner gives about
+# 0.5 ns of slew into 0.3 pF. Every clock net whose slew on its global route is over 0.45 ns at the slow corner gets
+# a clock buffer on the path to its farthest sink, at the point beyond which half of the net's capacitance lies, off
+# the macros. That is about halfway along a long wire and about half the sinks of a heavy leaf. One round only,
+# because the estimate read after the round was not redone for the nets that it changed.
 set ::detour_block [ord::get_db_block]
 set ::detour_units [expr {double([$::detour_block getDbUnitsPerMicron])}]
-set ::detour_limit 0.40
+set ::detour_limit 0.45
 set ::detour_piece 20.0
 
 set ::detour_macros {}
@@ -75,7 +78,8 @@ proc detour_nearest {pieces x y} {
 }
 
 # Shortest paths over the pieces from the driver's piece. Pieces on one layer join where they touch, and pieces on
-# adjacent layers where they overlap. Returns {distances parents}.
+# adjacent layers where they overlap. Returns {distances parents order}, order being the order in which the pieces
+# were settled, each after its parent.
 proc detour_paths {pieces root} {
   set count [llength $pieces]
   set neighbours [lrepeat $count {}]
@@ -100,6 +104,7 @@ proc detour_paths {pieces root} {
   set distances [lrepeat $count 1e30]
   set parents [lrepeat $count -1]
   set done [lrepeat $count 0]
+  set order {}
   lset distances $root 0.0
   for {set round 0} {$round < $count} {incr round} {
     set next -1
@@ -112,6 +117,7 @@ proc detour_paths {pieces root} {
     }
     if {$next < 0} break
     lset done $next 1
+    lappend order $next
     foreach {neighbour length} [lindex $neighbours $next] {
       if {$next_distance + $length < [lindex $distances $neighbour]} {
         lset distances $neighbour [expr {$next_distance + $length}]
@@ -119,7 +125,7 @@ proc detour_paths {pieces root} {
       }
     }
   }
-  list $distances $parents
+  list $distances $parents $order
 }
 
 proc detour_iterm_location {iterm} {
@@ -156,7 +162,7 @@ proc detour_split {net} {
     set driver_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::detour_units}]
   }
   set root [detour_nearest $pieces $driver_x $driver_y]
-  lassign [detour_paths $pieces $root] distances parents
+  lassign [detour_paths $pieces $root] distances parents order
 
   set sinks {}
   set far_node -1
@@ -179,9 +185,28 @@ proc detour_split {net} {
     return 0
   }
 
-  # Halfway point, moved back towards the driver until it stands off the macros
+  # Capacitance beyond each piece, taken as 0.2 fF a micron of guide and 5 fF a sink
+  set beyond {}
+  foreach piece $pieces {
+    lassign $piece lx ly ux uy
+    lappend beyond [expr {0.2 * max($ux - $lx, $uy - $ly)}]
+  }
+  foreach sink $sinks {
+    set step [lindex $sink 1]
+    lset beyond $step [expr {[lindex $beyond $step] + 5.0}]
+  }
+  foreach step [lreverse $order] {
+    set parent [lindex $parents $step]
+    if {$parent >= 0} {
+      lset beyond $parent [expr {[lindex $beyond $parent] + [lindex $beyond $step]}]
+    }
+  }
+  set total [lindex $beyond $root]
+
+  # Split point on the path to the farthest sink, beyond which half the capacitance lies, moved back towards the
+  # driver until it stands off the macros
   set node $far_node
-  while {$node != $root && [lindex $distances $node] > $far_distance / 2.0} {
+  while {$node != $root && [lindex $beyond $node] < $total / 2.0} {
     set node [lindex $parents $node]
   }
   while {$node != $root && [detour_over_macro {*}[detour_center [lindex $pieces $node]]]} {
@@ -210,8 +235,9 @@ proc detour_split {net} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -location [list $x $y] \
     -buffer_name $name -net_name clock_detour_net_$::detour_buffers
   [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-  puts [format "clock detours: %s, %.0f um on its guides, %s at (%.0f, %.0f) for %d of %d sinks" \
-    [$net getName] $far_distance $name $x $y [llength $loads] [llength $sinks]]
+  puts [format "clock detours: %s, %.0f um on its guides, %s at (%.0f, %.0f) for %d of %d sinks, %.3f and %.3f ns\
+    on the estimate before legalization" [$net getName] $far_distance $name $x $y [llength $loads] [llength $sinks] \
+    [detour_worst_slew $net] [detour_worst_slew [[sta::sta_to_db_pin [lindex $loads 0]] getNet]]]
   incr ::detour_buffers
   return 1
 }
@@ -232,13 +258,9 @@ proc detour_slow_nets {} {
 # detailed placement lacks (a crash in insert_buffer on a test database), so placement is legalized once first.
 set ::detour_buffers 0
 set slow_nets [detour_slow_nets]
+puts "clock detours: [llength $slow_nets] clock nets over $::detour_limit ns on their global routes"
 if {[llength $slow_nets]} {
   detailed_placement
-}
-for {set round 1} {$round <= 2} {incr round} {
-  set slow_nets [detour_slow_nets]
-  puts "clock detours: round $round, [llength $slow_nets] clock nets over $::detour_limit ns on their global routes"
-  if {![llength $slow_nets]} break
   global_route -start_incremental
   foreach entry $slow_nets {
     lassign $entry net slew
@@ -246,11 +268,22 @@ for {set round 1} {$round <= 2} {incr round} {
     detour_split $net
   }
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_detours_$round.rpt
-  estimate_parasitics -global_routing
-}
-foreach entry [detour_slow_nets] {
-  lassign $entry net slew
-  puts [format "clock detours: %s still at %.3f ns" [$net getName] $slew]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_detours.rpt
 }
 puts "clock detours: $::detour_buffers clock buffers"
+
+# REPAIR AFTER THE DETOURS
+# The new buffers move the arrivals below them, so the route stage's timing repair runs once more, in the same order
+# as the flow's own. The delays are marked invalid first, because the timer had kept the slews of the moved sinks
+# from before the change.
+if {$::detour_buffers > 0} {
+  sta::delays_invalid
+  estimate_parasitics -global_routing
+  repair_timing_helper
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_detours_repair.rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
