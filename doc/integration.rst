@@ -6,7 +6,7 @@ enter at the west edge and leave at the east edge, the 144-bit modulator bus cro
 packet link and the scan ports sit on the north and south edges. The chip feeds the block from a supply ring through
 the ends of the met5 straps on the west and east edges.
 
-These notes give what the chip needs to place and time the block. Figures are from the routed database of ``route-7``
+These notes give what the chip needs to place and time the block. Figures are from the routed database of ``route-11``
 unless a note says otherwise. The design is not signed off yet, and the misses that affect the chip are listed under
 Known misses below.
 
@@ -65,13 +65,13 @@ Clocks
 ===========  =====  =======  ========================  ==============  ==================================
 Clock        Port   Period   Relation                  Port registers  Mean arrival at them, ss / tt / ff
 ===========  =====  =======  ========================  ==============  ==================================
-``clk``      west   12.5 ns  core, every unit          584             4.602 / 2.599 / 1.729 ns
-``pkt_clk``  north  25.0 ns  asynchronous to ``clk``   35              1.320 / 0.745 / 0.506 ns
+``clk``      west   12.5 ns  core, every unit          584             4.652 / 2.617 / 1.743 ns
+``pkt_clk``  north  25.0 ns  asynchronous to ``clk``   35              1.293 / 0.729 / 0.497 ns
 ===========  =====  =======  ========================  ==============  ==================================
 
-The arrivals are sign-off's on ``route-7``. A ``clkbuf_16`` at the ``clk`` port drives about 1.5 mm of wire to the
+The arrivals are sign-off's on ``route-11``. A ``clkbuf_16`` at the ``clk`` port drives about 1.5 mm of wire to the
 root of the tree, and ``pkt_clk`` has its own small tree beside the link interface. The Liberty views of ``route-4``
-(not measured again on ``route-7``) give the whole tree as clock-tree paths of 3.12 to 5.09 ns for ``clk`` and 0.91 to
+(not measured again since) give the whole tree as clock-tree paths of 3.12 to 5.09 ns for ``clk`` and 0.91 to
 1.10 ns for ``pkt_clk`` at ss. In scan shift both clocks run at 50 ns.
 
 The port budgets below count from the mean arrival at the port registers, not from the clock pin. At ss the block's
@@ -189,13 +189,13 @@ so the chip's own part of the drop is what the block leaves. The analysis is sta
 supplies at the strap ends.
 
 =======  =================  ==========================  =============================
-Rail     Limit              Block, ``route-7``          Left to the chip
+Rail     Limit              Block, ``route-11``         Left to the chip
 =======  =================  ==========================  =============================
-``VDD``  3%, 54 mV          0.71%, 12.8 mV              2.29%, 41.2 mV
-``VSS``  3%, 54 mV          0.76%, 13.7 mV              2.24%, 40.3 mV
+``VDD``  3%, 54 mV          0.72%, 12.9 mV              2.28%, 41.1 mV
+``VSS``  3%, 54 mV          0.77%, 13.9 mV              2.23%, 40.1 mV
 =======  =================  ==========================  =============================
 
-Power on the workload is 134.4 mW, of which 91.2 mW is in the macros and 18.5 mW in the clocks (an estimate, see
+Power on the workload is 135.8 mW, of which 91.2 mW is in the macros and 19.0 mW in the clocks (an estimate, see
 below). Dynamic drop has not been analysed.
 
 Left to the chip
@@ -217,7 +217,7 @@ placement. In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so chi
 gate-level netlist.
 
 =========  ===========  ============================  =========================================
-Chains     Clock        Flops (``route-7``)           Ports
+Chains     Clock        Flops (``route-11``)          Ports
 =========  ===========  ============================  =========================================
 0 to 5     ``clk``      277 each                      ``scan_in[5:0]``, ``scan_out[5:0]``
 6 to 14    ``clk``      276 each                      ``scan_in[14:6]``, ``scan_out[14:6]``
@@ -282,7 +282,7 @@ The SRAM macros have a typical Liberty only, and it stands in at every corner. S
 an estimate.
 
 * Every internal path that starts or ends at a macro, in sign-off and in the three Liberty views. The worst setup
-  path at ss (+1.390 ns) runs between two registers of the pilot tracker (``job[0]`` to ``product_sums[21]``).
+  path at ss (+0.669 ns) runs from the ``bin_in_valid`` port to the page control's clock gate and touches no macro.
 * The power of 134.4 mW (135.7 mW after the ECO) and its 91.2 mW in the macros, and with them both IR drop figures.
 * The macros' pin limits.
 
