@@ -243,9 +243,9 @@ capture cycle (``scan_mode`` at 1, ``scan_en`` at 0), and sign-off's equivalence
 Frozen and ECO sets
 -------------------
 
-The frozen set is the hand-off set of the frozen candidate, ``route-7``. After sign-off a kit update bans the delay
+The frozen set is the hand-off set of the frozen candidate, ``route-11``. After sign-off a kit update bans the delay
 cells (``dlygate``, ``dlymetal``) and every ``a2111``, ``o2111``, ``a222`` and ``o221`` variant, and raises met1 to
-met3 wire capacitance by 15%. The ECO set then replaces the frozen set. ``route-7`` contains no ``dlygate`` or
+met3 wire capacitance by 15%. The ECO set then replaces the frozen set. ``route-11`` contains no ``dlygate`` or
 ``dlymetal`` cell, and its banned instances are 93 logic cells (74 ``o221ai``, 17 ``o2111ai`` and 2 ``a2111oi``).
 
 The ECO keeps the outline, every pin and the placement of every macro, and ``make eco-changes`` fails if any of the
@@ -253,24 +253,23 @@ three differs from the frozen database. The chip's floorplan, the pin map and th
 they are. The GDS, netlist, SPEF and the three Liberty views are replaced, and the boundary must be timed again with
 them. Each banned instance becomes the smallest function-equivalent set of allowed cells from the replacement table.
 Every other cell that the ECO adds, removes or resizes counts against 4% of the frozen instance count. The frozen set
-keeps at least 0.25 ns of setup slack at ss to absorb the extra capacitance, and ``route-7`` has +1.390 ns.
+keeps at least 0.25 ns of setup slack at ss to absorb the extra capacitance, and ``route-11`` has +0.669 ns.
 
-The ECO figures below are ``eco-4``, the ECO on ``route-7``'s frozen database (built byte for byte alike in
-``route-6``'s build of the same flow).
+The ECO figures below are ``eco-7``, the ECO on ``route-11``'s frozen database.
 
 ========================================  ============================  ===================================
-Figure                                    Frozen (``route-7``)          ECO (``eco-4``)
+Figure                                    Frozen (``route-11``)         ECO (``eco-7``)
 ========================================  ============================  ===================================
-setup WNS, ss, func                       +1.390 ns                     +0.905 ns
-hold WNS, ss / ff                         +0.336 / +0.037 ns            +0.348 / +0.041 ns
+setup WNS, ss, func                       +0.669 ns                     +0.270 ns
+hold WNS, ss / ff                         +0.373 / +0.030 ns            +0.389 / +0.046 ns
 banned instances                          93 logic cells                none
-counted ECO changes                       none (reference)              1,329 of 68,964 (1.93%)
-pins over the 0.5 ns slew limit, ss       359                           482
-clock pins over 150 ps at tt              none (147 ps)                 1 (160 ps)
-port registers from the mean, ss          0.505 ns                      0.439 ns
-static IR drop, worse rail                0.76%, 13.7 mV (``VSS``)      0.77%, 13.8 mV
-power, workload (estimate)                134.4 mW                      135.7 mW
-cell area                                 548,431 um2                   556,042 um2
+counted ECO changes                       none (reference)              722 of 68,964 (1.05%)
+pins over the 0.5 ns slew limit, ss       15                            151
+clock pins over 150 ps at tt              none (138 ps)                 1 (150.93 ps)
+port registers from the mean, ss          0.312 ns                      0.326 ns
+static IR drop, worse rail                0.77%, 13.9 mV (``VSS``)      0.78%, 14.0 mV
+power, workload (estimate)                135.8 mW                      137.2 mW
+cell area                                 562,745 um2                   566,508 um2
 DRC, LVS                                  clean                         clean
 ========================================  ============================  ===================================
 
@@ -283,16 +282,16 @@ an estimate.
 
 * Every internal path that starts or ends at a macro, in sign-off and in the three Liberty views. The worst setup
   path at ss (+0.669 ns) runs from the ``bin_in_valid`` port to the page control's clock gate and touches no macro.
-* The power of 134.4 mW (135.7 mW after the ECO) and its 91.2 mW in the macros, and with them both IR drop figures.
+* The power of 135.8 mW (137.2 mW after the ECO) and its 91.2 mW in the macros, and with them both IR drop figures.
 * The macros' pin limits.
 
 Known misses
 ------------
 
-* One of the 584 ``clk`` port registers, a lane-1 output register, arrives 0.505 ns after the mean at ss in the
-  frozen set, over the 0.5 ns limit. After the ECO every port register is within it (0.439 ns). Both sets miss the
-  target of 300 ps. The views carry these arrivals in their arcs.
-* 359 pins exceed the 0.5 ns slew limit at ss in the frozen set (worst 0.719 ns) and 482 after the ECO (worst
-  0.987 ns, 4 pins also at tt). No pin exceeds its capacitance limit. All of them are inside the block.
-* After the ECO one register clock pin reads 160 ps at tt against the 150 ps target. It is inside the block.
-* ``route-7`` holds 93 logic cells that the kit update bans, and the ECO replaces them.
+* Every ``clk`` port register is within the 0.5 ns limit of the mean in both sets (0.312 ns frozen, 0.326 ns after
+  the ECO), but both sets miss the target of 300 ps. The views carry these arrivals in their arcs.
+* 15 pins exceed the 0.5 ns slew limit at ss in the frozen set (worst 0.592 ns) and 151 after the ECO (worst
+  1.12 ns, 6 pins also at tt). No pin exceeds its capacitance limit. In the frozen set one of them is the port
+  ``scan_out[9]`` (0.556 ns), and the others are inside the block.
+* After the ECO one register clock pin reads 150.93 ps at tt against the 150 ps target. It is inside the block.
+* ``route-11`` holds 93 logic cells that the kit update bans, and the ECO replaces them.

@@ -13,57 +13,58 @@ The design is **not signed off**. The RTL is frozen as of commit 7bafa21 (`doc/p
 
 Latest runs (records in `runs/`):
 
-- `route-8`: `make signoff` from a clean checkout of 41e7d58. SIGNOFF reads FAIL only on a stale pending row: clocks
-  has no miss (window 0.315 ns, clock-pin slew 143 ps), electrical is open with 196 pins over the slew limit at ss
-  (worst 0.710 ns). Its ECO (`eco-5`): 0 banned cells, 1.45% counted changes, slack and clocks pass, electrical open
-  (389 pins at ss, 4 at tt).
-- `route-9`: `make signoff` from a clean checkout of 66c931b, the first with the layer RC fitted to the extraction of
-  each corner (`flow/layer_rc.tcl`, written by `scripts/fit_layer_rc.py`). The platform's layer RC reads about the
-  fast corner; at ss met1 and met2 have 1.87 times its resistance. Slew misses fell to 83 pins on 13 nets, but one
-  antenna net (ratio 531.65 of 400) and one port register (0.602 ns from the mean) failed, and setup fell to
-  +0.371 ns. Both sit behind one clock-tree net routed round an SRAM (`runs/route-9.rst`).
-- `route-9a`: the routed repair of 7acd49b on `route-9`'s routed database (a trial in a side build, not a clean
-  run). Antenna and clocks pass; electrical is open with 80 pins at ss (worst 0.968 ns) and 3 at tt.
-- `eco-6`: the ECO on `route-9`'s database gave no valid database. Its setup repair stopped with GRT-0703 on the
-  frozen routes (`runs/eco-6.rst`). This is open, so HEAD's ECO cannot run on a frozen database with less than
-  0.2 ns of setup margin on the updated kit.
+- `route-11`: the frozen flow of e92ef27 from a clean checkout. SIGNOFF reads OPEN for `grouper`, with every check
+  passed except electrical: 15 pins on 7 short signal nets over the 0.5 ns slew limit at ss (worst 0.592 ns), none at
+  tt, all in the pending list. Clocks, antenna, slack, DRC and LVS pass, and our own checks pass. Hold at ff is
+  +0.02955 ns, 0.4 ps under the 0.03 ns kept for the ECO. A clock buffer part way along each slow clock net's global
+  route took the tree nets that were routed round an SRAM, and the heavy leaves, under the limit
+  (`flow/clock_detours.tcl`, `runs/route-11.rst`).
+- `eco-7`: the ECO on `route-11`'s frozen database, with the ECO of bc8c243, whose setup repair no longer removes
+  buffers and finished this time. 0 banned cells, 722 counted changes (1.05%), hold buffers 1.95%, slack passes
+  (+0.270 ns at ss, +0.046 ns hold at ff). SIGNOFF reads FAIL for `grouper-eco`: one clock pin at 150.93 ps at tt
+  (limit 150), not yet in the pending list at the time, and electrical open with 151 pins at ss and 6 at tt
+  (`runs/eco-7.rst`).
+- `route-10`: the first version of the clock detour step, stopped after global routing (`runs/route-10.rst`).
 
-No clean `make signoff` of HEAD (3e829d8) exists. The pending list carries `route-9a`'s and `eco-5`'s figures, and the
-targets table below is still `route-7`'s and `eco-4`'s (release 1.0).
+`route-11`'s build ran `make place`, `make finish` and `make signoff` in one clean clone as commits landed, and the
+stages whose inputs had not changed were not rerun. After the finish stage the remaining steps of `make signoff` ran
+with the same commands as two streams side by side, so no single `make signoff` invocation gave these figures. The
+commits after e92ef27 change records, documents and the pending list only.
 
 ## Targets and results
 
-Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-7` is the clean build of
-commit c570023, and `eco-4` the ECO on its frozen database.
+Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-11` is the frozen flow
+of commit e92ef27 from a clean checkout, and `eco-7` the ECO on its frozen database.
 
-| Target | Frozen (`route-7`) | ECO (`eco-4`) |
+| Target | Frozen (`route-11`) | ECO (`eco-7`) |
 |---|---|---|
-| 4 bins a cycle | 4.000 (`FIGURE bins_per_cycle`, signoff bench, workload run) | 4.000 |
+| 4 bins a cycle | 4 (`bench_bins_per_cycle`, signoff bench, workload run) | 4 |
 | bins in to out in exactly 7 cycles | 7 for every beat of every run | 7 |
 | pass-through in exactly 2 cycles | 2 in every cycle of every run | 2 |
 | update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | 51 |
-| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +1.390 ns (func), +8.057 ns (shift) | +0.905 ns (func) |
-| setup slack of at least 0.25 ns at ss for the ECO | +1.390 ns | |
-| hold 50 ps at ss and ff, both modes | +0.336 ns at ss, +0.037 ns at ff | +0.348 ns at ss, +0.041 ns at ff |
-| hold of at least 0.03 ns at ff for the ECO | +0.037 ns | |
-| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 0.505 ns, 1 of 584 over sign-off's 500 ps | 0.439 ns: within 500 ps, the plan's 300 ps missed |
-| clock-pin slew at typical within 150 ps | 147 ps | missed: 160 ps, 1 of 4,295 pins over |
-| slew and capacitance limits | missed: 359 pins over 0.5 ns at ss (worst 0.719 ns); no capacitance miss | missed: 482 pins at ss (worst 0.987 ns), 4 at tt; no capacitance miss |
-| static IR drop within 3% per rail | 0.76% (13.7 mV), fed at the met5 strap ends | 0.77% (13.8 mV) |
-| hold buffers under 8% of cell area | 2.26% (`make hold-share`) | 2.23% |
+| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.669 ns (func), +8.095 ns (shift) | +0.270 ns (func), +8.094 ns (shift) |
+| setup slack of at least 0.25 ns at ss for the ECO | +0.669 ns | |
+| hold 50 ps at ss and ff, both modes | +0.373 ns at ss, +0.096 ns at tt, +0.030 ns (0.02955) at ff | +0.389 ns at ss, +0.114 ns at tt, +0.046 ns at ff |
+| hold of at least 0.03 ns at ff for the ECO | missed: +0.02955 ns, 0.4 ps short | |
+| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | 0.312 ns: within 500 ps, the plan's 300 ps missed by 12 ps | 0.326 ns: within 500 ps, the plan's 300 ps missed |
+| clock-pin slew at typical within 150 ps | 138 ps | missed: 150.93 ps, 1 of 4,295 pins over |
+| slew and capacitance limits | missed: 15 pins on 7 nets over 0.5 ns at ss (worst 0.592 ns), none at tt; no capacitance miss | missed: 151 pins over 0.5 ns at ss (worst 1.12 ns), 6 at tt; no capacitance miss |
+| static IR drop within 3% per rail | 0.77% (13.9 mV), fed at the met5 strap ends | 0.78% (14.0 mV) |
+| hold buffers under 8% of cell area | 1.95% (`make hold-share`) | 1.95% |
 | no dlygate or dlymetal cell in the frozen database | none; 93 banned logic cells, all in the replacement table (`make banned-cells`) | |
-| ECO: no banned cell, changes under 4% | | 0 banned cells, 1,329 counted changes of 68,964 (1.93%) (`make eco-changes`) |
-| about 38,000 cells | 56,807 after synthesis, 68,955 placed after routing | 69,448 placed |
+| ECO: no banned cell, changes under 4% | | 0 banned cells, 722 counted changes of 68,964 (1.05%) (`make eco-changes`) |
+| about 38,000 cells | 56,807 after synthesis, 68,955 placed after routing | 69,242 placed |
 | 46% starting utilization, 1.2 to 1 | 46.1% at the floorplan, 2,663.86 x 2,216.80 um core (1.202 to 1), die 6,111,979 um2 (goal at most 6,116,000) | outline unchanged |
 | DRC and LVS clean | 0 DRC violations, LVS matched | the same |
+| antenna rules | clean | clean |
 | coverage 90% of lines and branches | 99.7% of lines, 100% of branches | |
 | mutants 85% (all), 70% (control) | 100%, 95% | |
 | 16 scan chains, every flop scanned | 4,295 flops in 16 chains, every chain shifts a random pattern in gate-level simulation of the routed netlist (`make scan-shift`) | |
 | no control output unknown after reset | none in 40 us of Icarus four-state simulation, 2,053 beats at unity (`make reset-xcheck`) | |
 
 The SRAMs have a typical Liberty only, so every figure that rests on their timing or power is an estimate (derated
-10%). Power on the workload is 134.4 mW, 91.2 mW of it in the macros and 18.5 mW in the clock tree (`route-7`, an
-estimate), and 135.7 mW after the ECO (`eco-4`, an estimate).
+10%). Power on the workload is 135.8 mW, 91.2 mW of it in the macros and 19.0 mW in the clock tree (`route-11`, an
+estimate), and 137.2 mW after the ECO (`eco-7`, an estimate).
 
 ## Release 1.0
 
