@@ -122,25 +122,25 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Open items
 
-- Slew: 359 pins on 109 nets over the limit at ss in the frozen design, 482 after the ECO. Of those 109 nets, 105 were
-  already over 0.45 ns on the extracted wires before the routed repair, which works on global-route estimates. These
-  read far less coupling capacitance than the extraction on long nets (255 fF extracted against about 90 fF estimated
-  on one 526 um repeater net), so repair leaves them (`runs/route-6.rst`). Trials that size drivers from the
-  extracted slews cut the misses to 277 but broke hold and the port window (`runs/route-6a.rst`).
-- Port window: one register, `u_lane1/out_q[5]`, sits 0.505 ns from the mean behind a second leaf buffer, because
-  the balance judged a clock gate's group by its mean. The plan's 300 ps is missed in both sets. The committed
-  routed repair judges each leaf and reached 0.315 ns in the `route-6b` trial.
-- Clock-pin slew at tt after the ECO: one pin at 160 ps with the updated kit's wire capacitance.
-- The routed repair leaves nets unrepaired where the resizer cannot build a tree from the global routes (RSZ-0074).
-  Any netlist change before global routing in the routed repair made this happen on many short nets that the change
-  did not touch, and its cause is not known (`runs/route-6a.rst`).
+- Slew in the frozen set: 15 pins on 7 short signal nets over the limit at ss (`route-11`). Only `scan_out[9]` is
+  among the nets that the routed repair's driver sizing left, and the repair's log does not show why the other six
+  came out over.
+- Slew after the ECO: 151 pins at ss and 6 at tt (`eco-7`). The worst is new, a net in front of a cell that the ECO
+  sized up after its own slew repair. The ECO should repair slew again after setup and hold.
+- Clock-pin slew at tt after the ECO: one pin at 150.93 ps, the frozen design's worst clock pin (138 ps) with the
+  updated kit's wire capacitance.
+- Hold at ff in the frozen set is +0.02955 ns, 0.4 ps under the 0.03 ns margin kept for the ECO. The ECO closed hold
+  at +0.046 ns all the same.
+- The ECO's own final extraction read setup at -0.030 ns where sign-off read +0.270 ns on the same path; the cause of
+  the difference is not known.
+- The clock detour step leaves a net whose capacitance is not half on any one branch (two nets in `route-11`, both
+  within the limit after extraction), and its message then names the macros.
+- The plan's 300 ps port window is missed in both sets (0.312 and 0.326 ns), within sign-off's 500 ps.
 - Port registers are placed by the global placer. Held at the core edge they made global routing overflow at the top
   of the corridor and at the east end of the band (`runs/route-4b.rst`), so the pass-through's stages do not sit at
   the north and south edges as the plan says.
-- The routed repair does not repeat long wires or the nets near the slew limit (`runs/route-5.rst`). Those nets are
-  repeated at placement and in the ECO only.
-- The ECO figures come from the frozen database of `route-6`'s build, which has the same checksum as `route-7`'s; no
-  single `make signoff` has yet finished both sets.
+- No single `make signoff` invocation gave `route-11` and `eco-7`: the build was resumed from stage to stage as
+  commits landed, and its last steps ran as two parallel streams (see above).
 - Metal density fill is not inserted; the core has filler cells only. Sign-off's DRC notes that density was not
   checked.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
