@@ -68,3 +68,14 @@ The worst slew is new in the ECO. ``u_lane0/u_multiplier/_09235_`` is an ``o22ai
 setup and hold, and nothing checks the net in front of a cell that a later step sizes up. Repairing slew once more
 after setup and hold, as the routed repair does, is the next change. The other slew misses were not analysed one by
 one.
+
+Sign-off again with the new pending rows
+----------------------------------------
+
+One ``make signoff`` at e029a25 in the same clone reused every built stage and view by its input hashes and ran both
+sign-off runs and our own checks again. It gave the same figures, with every miss now in the pending list::
+
+    SIGNOFF OPEN grouper (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN grouper-eco (not signed off): 28 passed; open: clocks, electrical; not applicable: rebuilt, levels, faults, record
+    counted changes 722 of 68964 frozen instances, 1.05% against a limit of 4%
+    PASS eco_changes

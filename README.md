@@ -27,9 +27,11 @@ Latest runs (records in `runs/`):
 - `route-10`: the first version of the clock detour step, stopped after global routing (`runs/route-10.rst`).
 
 `route-11`'s build ran `make place`, `make finish` and `make signoff` in one clean clone as commits landed, and the
-stages whose inputs had not changed were not rerun. After the finish stage the remaining steps of `make signoff` ran
-with the same commands as two streams side by side, so no single `make signoff` invocation gave these figures. The
-commits after e92ef27 change records, documents and the pending list only.
+stages whose inputs had not changed were not rerun. After the finish stage the remaining steps ran as two streams
+side by side. Then one `make signoff` at e029a25 in the same clone, with the pending rows above, reused every built
+stage and view by its input hashes and ran both sign-off runs and all our own checks again, with the same figures:
+SIGNOFF OPEN for `grouper` (electrical) and for `grouper-eco` (clocks, electrical), every miss in the pending list,
+and every own check passed (`runs/eco-7.rst`).
 
 ## Targets and results
 
@@ -139,8 +141,8 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 - Port registers are placed by the global placer. Held at the core edge they made global routing overflow at the top
   of the corridor and at the east end of the band (`runs/route-4b.rst`), so the pass-through's stages do not sit at
   the north and south edges as the plan says.
-- No single `make signoff` invocation gave `route-11` and `eco-7`: the build was resumed from stage to stage as
-  commits landed, and its last steps ran as two parallel streams (see above).
+- The build of `route-11` and `eco-7` was resumed from stage to stage as commits landed; no `make signoff` has yet
+  built both sets from an empty `build/` in one invocation.
 - Metal density fill is not inserted; the core has filler cells only. Sign-off's DRC notes that density was not
   checked.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
