@@ -61,7 +61,7 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=eco \
   FAST_LIB_FILES="$(KIT_UPDATE)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(addsuffix _fast.lib,$(ECO_SRAM_LIBS))" \
   LAYER_PARASITICS_FILE=$(KIT_UPDATE)/layer_rc.tcl RCX_RULES=$(KIT_UPDATE)/rules/rcx_patterns.rules \
   DONT_USE_CELLS="$$(tr "\n" " " < $(KIT_UPDATE)/dont_use.txt)"
-ECO_INPUTS = $(ECO_STAMPS)/kit_update.hash flow/eco.tcl flow/extracted_fixes.tcl flow/antenna_reroute.tcl flow/slew_nets.tcl flow/long_wires.tcl flow/clock_nets.tcl scripts/replacement_pins.tcl flow/extract.tcl flow/route_setup.tcl flow/tie_padding.tcl \
+ECO_INPUTS = $(ECO_STAMPS)/kit_update.hash flow/eco.tcl flow/frozen_contacts.tcl flow/extracted_fixes.tcl flow/antenna_reroute.tcl flow/slew_nets.tcl flow/long_wires.tcl flow/clock_nets.tcl scripts/replacement_pins.tcl flow/extract.tcl flow/route_setup.tcl flow/tie_padding.tcl \
   $(ECO_FROZEN) $(ECO_FROZEN_SDC)
 
 $(ECO_STAMPS)/eco.hash: $(KIT_UPDATE)/stamp $(BUILD)/platform/stamp FORCE

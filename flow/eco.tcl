@@ -325,7 +325,23 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $changed_cells cells new, resized or moved, $rewired nets to route again ([elapsed])"
+
+# FROZEN WIRES ON CELL EDGES
+# Kept wires that touch a pin on a global routing cell edge away from its access points stop the detailed router
+# (flow/frozen_contacts.tcl); their nets are routed again within the guides of the first global route.
+source [file join $flow_dir frozen_contacts.tcl]
+set edge_nets [frozen_contacts::unsafe_nets $block]
+foreach entry $edge_nets {
+  odb::dbWire_destroy [[lindex $entry 0] getWire]
+}
+puts "frozen wires touching a pin on a cell edge, routed again: [llength $edge_nets] ([elapsed])"
+foreach entry [lrange $edge_nets 0 9] {
+  lassign $entry net pin x y
+  puts "  [$net getName] at $pin, ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# The legalized and globally routed database, guides included, from which a routing trial can start.
+write_db $results/eco_global_route.odb
 
 # DETAILED ROUTING
 set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1 -or_seed 7]
