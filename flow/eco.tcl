@@ -327,7 +327,7 @@ foreach net [$block getNets] {
 puts "eco: $changed_cells cells new, resized or moved, $rewired nets to route again ([elapsed])"
 
 # FROZEN WIRES ON CELL EDGES
-# Kept wires that touch a pin on a global routing cell edge away from its access points stop the detailed router
+# Kept wires that touch a pin on a global routing cell edge away from its access points can stop the detailed router
 # (flow/frozen_contacts.tcl); their nets are routed again within the guides of the first global route.
 source [file join $flow_dir frozen_contacts.tcl]
 set edge_nets [frozen_contacts::unsafe_nets $block]

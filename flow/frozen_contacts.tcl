@@ -1,17 +1,16 @@
 # FROZEN CONTACTS
 # The detailed router takes a pin into a routing window when a wire end or a via of the pin's net touches the pin
 # inside the window, and stops (DRT-1231) when none of the pin's access points lies in that window. Windows are
-# made of whole global routing cells. The router cuts its routes at the edges of its windows, so a frozen wire can
-# touch a pin on a cell edge away from every access point: on route-15's database the reset net of a transmit FIFO
-# register reached the register's RESET_B through an li1 to met1 via at x = 931.5 um, on a cell edge, 90 nm right
-# of the pin's last access point, and a window of the ECO's second routing pass that began on that edge held the
-# via and none of the access points.
+# made of whole global routing cells. A wire that the ECO keeps can touch a pin away from every access point and on
+# a cell edge: on the frozen database of route-16 the reset net of a transmit FIFO register reached the register's
+# RESET_B through an li1 to met1 via at x = 931.5 um, on a cell edge, 90 nm right of the pin's last access point,
+# and a window of the ECO's second routing pass that began on that edge held the via and none of the access points.
 #
 # unsafe_nets lists the nets whose wire touches a pin of one of the net's instances on a cell edge, at a wire point
 # on the pin's layer or at a via with either layer on it, where the touch is not one of the pin's preferred access
 # points. Such a net loses its frozen wire and is routed again. A touch inside a cell is kept: a window that holds it
 # holds the whole cell, and of the touches inside a cell that hold no preferred access point of their pin (8,524 nets
-# on route-15's database) the test cannot tell which lie at one of the router's other access points, since the
+# on route-16's database) the test cannot tell which lie at one of the router's other access points, since the
 # database's list of them is not open to Tcl.
 namespace eval frozen_contacts {}
 
