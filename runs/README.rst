@@ -51,7 +51,9 @@ eco-8                  ECO, sign-off    +0.333      0         +0.049 ff  not run
 route-14               GDS, sign-off    +0.865      0         +0.047 ff  0          0          590,606 um2
 eco-9                  ECO, sign-off    +0.317      0         +0.049 ff  not run    0          594,725 um2
 route-15               GDS, sign-off    +0.669      0         +0.008 ff  0          0          576,609 um2
+route-16               GDS, sign-off    +0.686      0         +0.009 ff  0          0          576,580 um2
+eco-10                 ECO, sign-off    -0.199      -1.016    -0.068 ff  not run    0          580,343 um2
 =====================  ===============  ==========  ========  =========  =========  =========  ===========
 
-Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``, ``route-2.rst``, ``route-3.rst``, ``eco-1.rst``, ``eco-2.rst``, ``place-4.rst``, ``cts-6.rst``, ``route-4a.rst``, ``route-4b.rst``, ``route-4.rst``, ``eco-3.rst``, ``route-5a.rst``, ``route-5.rst``, ``route-6.rst``, ``route-6a.rst``, ``route-6b.rst``, ``route-7.rst``, ``eco-4.rst``, ``route-8.rst``, ``route-9.rst``, ``eco-5.rst``, ``route-9a.rst``, ``eco-6.rst``, ``route-10.rst``, ``route-11.rst``, ``eco-7.rst``, ``route-12.rst``, ``route-13.rst``, ``eco-8.rst``, ``route-14.rst``, ``eco-9.rst``, ``route-15.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
-to fail. The picture ``placed.png`` is of place-3 and ``routed.png`` of route-15. ``signoff.csv`` is written by ``signoff run --record`` on route-15 (``grouper``) and on eco-9 (``grouper-eco``) and holds the figures that the check ``record`` compares against.
+Records: ``synthesis-mapping.rst``, ``place-1.rst``, ``place-2.rst``, ``cts-1.rst``, ``place-3.rst``, ``cts-2.rst``, ``cts-3.rst``, ``route-1.rst``, ``cts-4.rst``, ``cts-5.rst``, ``route-2.rst``, ``route-3.rst``, ``eco-1.rst``, ``eco-2.rst``, ``place-4.rst``, ``cts-6.rst``, ``route-4a.rst``, ``route-4b.rst``, ``route-4.rst``, ``eco-3.rst``, ``route-5a.rst``, ``route-5.rst``, ``route-6.rst``, ``route-6a.rst``, ``route-6b.rst``, ``route-7.rst``, ``eco-4.rst``, ``route-8.rst``, ``route-9.rst``, ``eco-5.rst``, ``route-9a.rst``, ``eco-6.rst``, ``route-10.rst``, ``route-11.rst``, ``eco-7.rst``, ``route-12.rst``, ``route-13.rst``, ``eco-8.rst``, ``route-14.rst``, ``eco-9.rst``, ``route-15.rst``, ``route-16.rst``, ``eco-10.rst``. ``own-checks.rst`` lists the bad inputs on which each of our own checks was seen
+to fail. The picture ``placed.png`` is of place-3 and ``routed.png`` of route-15. ``signoff.csv`` is written by ``signoff run --record`` on route-16 (``grouper``) and on eco-10 (``grouper-eco``) and holds the figures that the check ``record`` compares against.

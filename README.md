@@ -15,48 +15,49 @@ edges at the decoder and the table ports (`doc/plan.rst`, RTL freeze; `doc/desig
 
 Latest runs (records in `runs/`):
 
-- `route-15`: the frozen flow from an empty `build/` with the flow of commit 6004836: the outline held at the
-  freeze's die, global routing resistance-aware with 0.25 of met2 reserved, and a full global route after the clock
-  detour buffers. SIGNOFF reads OPEN for `grouper` (27 passed; clocks and electrical open): port registers up to 0.794 ns from the mean at ss
-  (26 of 588 over 0.5 ns) and 22 pins over the slew limit at ss (worst 0.568 ns), each in `signoff/pending`. The
-  die is within its goal, clock-pin slew at tt is 146.5 ps, setup at ss +0.669 ns, hold at ff +0.0085 ns, and our
-  own checks pass. Its ECO has not been run.
-- `route-14` and `eco-9`: the first frozen run of the RTL of 5511824 (commit e5977ce) and its ECO, both signed off
-  again after the crossing entry was mended: `route-14` reads OPEN (26 passed) and `eco-9` FAIL (27 passed; clocks
-  and electrical failed, goals open), with a die 0.17% over the goal and a clock tree that global routing had taken
-  round its congestion (clock-pin slew 397.84 ps at tt, 433.04 ps after the ECO). `route-15` replaces `route-14` as
-  the frozen design; `eco-9` is the last ECO run and belongs to `route-14`'s database.
+- `route-16`: the frozen flow of commit bc91aef (the flow of 6004836, with comments changed in the routing hooks)
+  from an empty `build/`, every stage at 8 threads. SIGNOFF reads OPEN for `grouper` (27 passed; clocks and
+  electrical open): port registers up to 0.794 ns from the mean at ss (26 of 588 over 0.5 ns) and 15 pins over the
+  slew limit at ss (worst 0.568 ns, all on clock buffers and one SRAM pin buffer's net), each in `signoff/pending`.
+  The die is within its goal, clock-pin slew at tt is 146.4 ps, setup at ss +0.686 ns, hold at ff +0.0089 ns, and
+  our own checks pass. It differs slightly from `route-15`, the same flow placed at 4 threads (`runs/route-16.rst`).
+- `eco-10`: the ECO of `route-16`'s database at commit f7d2ca5. At bc91aef the ECO stopped in detailed routing
+  (DRT-1231) on a frozen wire that touched a pin on a global routing cell edge; such nets are now routed again. The
+  ECO now completes, with 0 router violations, DRC and LVS clean and 815 counted changes (1.13%), but it misses
+  timing after routing: setup -0.199 ns at ss, hold -0.068 ns at ff and -0.067 ns at tt, 70 slew pins at ss, port
+  registers 0.941 ns from the mean at ss and one clock pin at 152.46 ps at tt. With these misses in
+  `signoff/pending`, sign-off reads them as open; the full run before the rows were written read FAIL.
 
-The hand-off views of `route-15` were built by `make views`, and those of `eco-9` by `make eco-views` in
-`route-14`'s build; on this commit `make eco-views` builds the ECO of `route-15`. No `make signoff` has
-yet built both sets from an empty `build/` in one invocation; `route-15` ran `make views`, then the sign-off run and
-the own checks with the commands that `make signoff` uses.
+`route-16` and `eco-10` ran the steps of `make signoff` one by one in one build: `make views`, the `grouper` sign-off
+run, `make own-checks`, `make kit-update-check`, `make eco`, `make eco-views` and `make eco-signoff`, each with the
+command that `make signoff` uses. Commit 7799a24 changed only comments of the ECO's frozen-contact step after that,
+so on this commit `make eco` runs the ECO again. No single `make signoff` invocation has yet built both sets from an
+empty `build/`.
 
 ## Targets and results
 
-Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-15` is the frozen flow
-of commit 6004836. The ECO column is `eco-9`, the ECO of `route-14`'s database (commit e5977ce), whose frozen
-figures are in `runs/route-14.rst`; the ECO of `route-15` has not been run.
+Figures from a routed run are sign-off's, on the extracted layout, for the run named. `route-16` is the frozen flow
+of commit bc91aef and `eco-10` its ECO at commit f7d2ca5.
 
-| Target | Frozen (`route-15`) | ECO (`eco-9`, of `route-14`) |
+| Target | Frozen (`route-16`) | ECO (`eco-10`) |
 |---|---|---|
 | 4 bins a cycle | 4 (`bench_bins_per_cycle`, signoff bench, workload run) | 4 |
 | bins in to out in exactly 7 cycles | 7 for every beat of every run | 7 |
 | pass-through in exactly 2 cycles | 2 in every cycle of every run | 2 |
 | update written within 52 cycles | 51, measured at the ports by probing beat 0 at D = 47 to 54 | 51 |
-| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.669 ns (func) | +0.317 ns (func) |
-| setup slack of at least 0.25 ns at ss for the ECO | | +0.317 ns |
-| hold 50 ps at ss and ff, both modes | +0.335 ns at ss, +0.046 ns at tt, +0.0085 ns at ff | +0.242 ns at ss, +0.088 ns at tt, +0.049 ns at ff |
-| hold of at least 0.03 ns at ff for the ECO | | +0.049 ns |
-| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 0.794 ns at ss, 26 of 588 port registers over 500 ps; 0.479 ns at tt | missed: 0.876 ns at ss (198 of 589 over 500 ps), 0.503 ns at tt (12 over) |
-| clock-pin slew at typical within 150 ps | 146.5 ps | missed: 433.04 ps, 64 of 4,332 pins over |
-| slew and capacitance limits | missed: 22 pins over 0.5 ns at ss (worst 0.568 ns), 9 of them on clock buffers; none at tt; no capacitance miss | missed: 115 pins over 0.5 ns at ss (worst 0.828 ns) and 19 at tt (worst 0.536 ns), on the same clock nets; no capacitance miss |
-| static IR drop within 3% per rail | 0.78%, fed at the met5 strap ends | 0.76% |
-| hold buffers under 8% of cell area | 2.43% (`make hold-share`) | 3.76% |
+| setup at ss with 5% OCV, 0.35 ns uncertainty, both modes | +0.686 ns (func) | missed: -0.199 ns (func), 11 endpoints in the pilot tracker |
+| setup slack of at least 0.25 ns at ss for the ECO | | missed: -0.199 ns |
+| hold 50 ps at ss and ff, both modes | +0.336 ns at ss, +0.047 ns at tt, +0.0089 ns at ff | missed: +0.108 ns at ss, -0.067 ns at tt (37 endpoints), -0.068 ns at ff (73 endpoints), on scan data pins |
+| hold of at least 0.03 ns at ff for the ECO | | missed: -0.068 ns |
+| port registers within 300 ps of the mean (sign-off allows 500 ps beside macros) | missed: 0.794 ns at ss, 26 of 588 port registers over 500 ps; 0.479 ns at tt | missed: 0.941 ns at ss (69 of 588 over 500 ps), 0.557 ns at tt (1 over) |
+| clock-pin slew at typical within 150 ps | 146.4 ps | missed: 152.46 ps, 1 of 4,332 pins over |
+| slew and capacitance limits | missed: 15 pins over 0.5 ns at ss (worst 0.568 ns), all on clock buffers and one SRAM pin buffer's net; none at tt; no capacitance miss | missed: 70 pins over 0.5 ns at ss (worst 0.707 ns), 16 of them on clock buffers; none at tt; no capacitance miss |
+| static IR drop within 3% per rail | 0.78%, fed at the met5 strap ends | 0.79% |
+| hold buffers under 8% of cell area | 2.43% (`make hold-share`) | 2.48% |
 | no dlygate or dlymetal cell in the frozen database | none; 74 banned logic cells, all in the replacement table (`make banned-cells`) | |
-| ECO: no banned cell, changes under 4% | | 0 banned cells, 675 counted changes of 73,396 (0.92%) |
-| about 38,000 cells | 58,321 after synthesis, 71,823 placed after routing | 73,639 placed |
-| 46% starting utilization, 1.2 to 1 | 46.7% after global placement, 2,663.9 x 2,216.8 um core (1.202 to 1); die 6,111,979 um2, within the goal of at most 6,116,000 set at the freeze | outline of `route-14`, 6,126,181 um2, over the goal |
+| ECO: no banned cell, changes under 4% | | 0 banned cells, 815 counted changes of 71,832 (1.13%) |
+| about 38,000 cells | 58,321 after synthesis, 71,823 placed after routing | 72,128 placed |
+| 46% starting utilization, 1.2 to 1 | 46.2% effective at the floorplan, 2,663.9 x 2,216.8 um core (1.202 to 1); die 6,111,979 um2, within the goal of at most 6,116,000 set at the freeze | the frozen outline |
 | DRC and LVS clean | 0 DRC violations, LVS matched | the same |
 | antenna rules | clean | clean |
 | coverage 90% of lines and branches | 99.7% of lines, 100% of branches | |
@@ -66,7 +67,7 @@ figures are in `runs/route-14.rst`; the ECO of `route-15` has not been run.
 | table ports and the decoder's job pulses change only at clock edges on a reset | 16 core and 12 link resets in mid-cycle (`make reset-edges`) | |
 
 The SRAMs have a typical Liberty only, so every figure that rests on their timing or power is an estimate (derated
-10%). Power on the workload is 137.8 mW (`route-15`, an estimate), and 139.4 mW after the ECO of `route-14` (`eco-9`, an
+10%). Power on the workload is 137.8 mW (`route-16`, an estimate), and 139.3 mW after the ECO (`eco-10`, an
 estimate).
 
 ## Release 1.0
@@ -127,14 +128,24 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
 ## Open items
 
-- The ECO of `route-15` has not been run; the ECO set in the table (`eco-9`) is that of `route-14`, whose clock
-  tree it keeps: port registers 0.876 ns from the mean at ss, clock-pin slew 433.04 ps at tt, 115 slew pins at ss
-  and 19 at tt, and the die 0.17% over the goal.
-- `route-15`: port registers up to 0.794 ns from the mean at ss (26 of 588 over 0.5 ns, the worst early lane output
-  registers), and 22 pins over 0.5 ns of slew at ss: 9 on clock buffers, 6 on an SRAM pin buffer's net at 0.502 ns, and 7 on two
-  signal nets whose drivers are at their largest size.
-- Hold at ff in `route-15` is +0.0085 ns beyond the 50 ps uncertainty; the ECO, which loses the delay cells,
+- `eco-10` misses timing after routing: setup -0.199 ns at ss, hold -0.068 ns at ff and -0.067 ns at tt (scan data
+  pins), 70 slew pins at ss, port registers 0.941 ns from the mean at ss and 0.557 ns at tt, and one clock pin at
+  152.46 ps at tt. Before routing it estimated setup +0.174 ns and hold +0.005 ns at ff. Legalization around the
+  locked frozen cells moved 23 up-sized cells by more than 20 um (up to 50 um), among them the driver of the worst
+  slew pin; how much of the loss that accounts for was not traced.
+- The ECO routes again, besides the nets it touches, the kept nets whose frozen wire touches a pin on a global
+  routing cell edge away from its preferred access points (414 in `eco-10`). Touches inside a cell that holds none of
+  the pin's preferred access points are kept (8,524 nets); whether one of them can stop the router in the same way
+  is not known, since the router's full list of access points cannot be read from Tcl. The routed repair of the
+  frozen flow routes incrementally too and has no such step; it has not stopped so far.
+- The ECO's detailed routing took 43 passes and about 100 minutes (`eco-9`: 69.6 minutes for the whole stage).
+- `route-16`: port registers up to 0.794 ns from the mean at ss (26 of 588 over 0.5 ns, the worst early lane output
+  registers), and 15 pins over 0.5 ns of slew at ss, 9 on clock buffers and 6 on an SRAM pin buffer's net at
+  0.502 ns.
+- Hold at ff in `route-16` is +0.0089 ns beyond the 50 ps uncertainty; the ECO, which loses the delay cells,
   starts from that.
+- `route-16` differs slightly from `route-15` (15 slow pins against 22, setup +0.686 against +0.669 ns); the two
+  placed at different thread counts, and the first step that differs was not traced.
 - The ECO runs no pass of the last fixes after its routing.
 - `flow/extracted_fixes.tcl` repeats the legalization and rewiring code of the routed repair and the ECO.
 - The clock detour step routes the whole design again after its buffers, because three incremental routes there
@@ -145,7 +156,8 @@ the sky130A kit with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 - Port registers are placed by the global placer. Held at the core edge they made global routing overflow at the top
   of the corridor and at the east end of the band (`runs/route-4b.rst`), so the pass-through's stages do not sit at
   the north and south edges as the plan says.
-- No `make signoff` has yet built both sets from an empty `build/` in one invocation.
+- No single `make signoff` invocation has yet built both sets from an empty `build/`; `route-16` and `eco-10` ran its
+  steps one by one in one build.
 - Metal density fill is not inserted; the core has filler cells only. Sign-off's DRC notes that density was not
   checked.
 - `COEFFICIENTS_PER_CYCLE` = 2 is specified but not built.
